@@ -138,7 +138,9 @@ compatible rows that differ only in operand *i* have different table bits.
 Every unknown result that is not an X source has a relevant unknown operand.
 
 **Onset.** A step is an onset when its result is unknown and the entry that it
-overwrites was known. After a bank clear ends, each entry index is armed (see
+overwrites was known. The overwritten value is the entry's content at the
+write, so when the bundle just ahead wrote the same entry, its result is the
+old value, although that bundle's operand reads see the value before it. After a bank clear ends, each entry index is armed (see
 Timestamp clear); the first write of an armed entry treats the old value as
 known and disarms it.
 
@@ -235,8 +237,11 @@ per cycle, in 2,048 cycles. It starts after every core reset, at the end of
 every BIST run, and on the host's clear command. It begins in a phase-0 cycle.
 The frame in progress finishes first. Events in the holding registers at the
 start, and events that arrive while the clear runs, are dropped and counted.
-In the second cycle after the last write, every entry index of every tile is
-armed, so each net that is still unknown records a new first unknown.
+Every bundle sampled at the edge after the clear's last write, or later, finds
+every entry index of every tile armed, so each net that is still unknown
+records a new first unknown. (With the last write at edge *W*, the top raises
+the tiles' rearm input in cycle *W* + 2 and the flags are set at edge *W* + 3,
+ahead of the first write at *W* + 4.)
 
 BIST
 ~~~~

@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and each fault had to be shown with a failing case.
+A second reading of the plan against the requirements added cases S1 to S5.
+The table keeps each case, its severity, the fix, and the test or run that
+covers it. Bench runs are named by their plusargs (tb/xpc_tb.sv).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - After power-up, a core reset or a scan capture, bank words hold random
+       data with the valid bit set, so the first onset of a slot keeps a
+       garbage cycle, and a second run keeps the first run's records.
+     - serious
+     - All four banks are cleared in parallel after every core reset and on a
+       host command. Events during the clear are dropped and counted, and a
+       status bit reports the end.
+     - bench ``test=reset`` (two runs across a core reset); gate simulation
+       from random and all-ones starts
+   * - R2
+     - Two lanes in different banks reach check points with unknowns in one
+       step. The single-port log takes one record and loses the other without
+       counting it.
+     - serious
+     - 8-entry log queue that takes up to four check events per cycle and
+       writes one. Every check event that is not logged counts as overflow.
+     - bench ``test=directed`` (check burst from all banks)
+   * - R3
+     - Resets are synchronous and entry clock gates open only on a write, so
+       the entry flops get no edge during reset and keep power-up values.
+     - serious
+     - Every clock gate is open while its domain is in reset.
+     - four-state run from reset (tools/sim.mk); gate simulation from random
+       starts
+   * - R4
+     - Table 0xCACA with op0 unknown from broadcast lane 3, op1 unknown from
+       lane 9, op2 = 1 and op3 = 0. The result is unknown because of op1 alone,
+       but "first unknown operand" records lane 3.
+     - serious
+     - The source is the lowest-numbered unknown operand on which the result
+       depends.
+     - bench ``test=directed``; the reference model uses the same rule
+   * - R5
+     - A host read waits on the crossing when ``core_rst_n`` falls. The core
+       half resets and never acknowledges, so ``ahb_hreadyout`` stays low, and
+       after a one-sided reset the next access completes on a stale
+       acknowledge.
+     - serious
+     - The host side ends a waiting core access with ERROR when its copy of
+       the core reset asserts. Both halves reset to one idle state, and the
+       reset length covers both synchronizers and three fabric cycles.
+     - bench ``test=host_reset`` (each reset in each cycle of a transfer, an
+       access in the first cycle after the reset ends)
+   * - R6
+     - M6 (tile power pins) and M8 (top grid) are both horizontal, so no via
+       joins them. SRAM supply pins lie on M4 under an M1 to M4 obstruction.
+     - serious
+     - Vertical M7 straps over every tile join M8 to the tile's M6. M5 and M6
+       straps in the channels and over the banks reach the SRAM pins.
+     - floorplan grid check; sign-off grid and ir at both levels
+   * - R7
+     - After reset the broadcast path holds pre-reset values, so a check
+       point that reads broadcast lane 7 in the first steps raises an unknown
+       or random alarm.
+     - serious
+     - Tile result registers reset to known 0. The spine, distribution and
+       tile broadcast registers load every cycle, and the reset length covers
+       the five-cycle flush.
+     - four-state run from reset; bench ``test=directed`` (broadcast reads in
+       the first steps)
+   * - R8
+     - The plan's tile assumed 0.09 um\ :sup:`2` per cell, but 3,300 scan flops
+       alone take 1,200 um\ :sup:`2`.
+     - serious
+     - Outline re-derived from the synthesized area, with the die at most
+       381.2 x 190.6 um.
+     - first synthesis (runs/floorplan.rst); floorplan check script
+   * - R9
+     - The host reads the cycle half of a slot, an event writes the slot, and
+       the valid half of the new word is paired with the old cycle.
+     - minor
+     - The first half of a slot read latches the whole word.
+     - bench ``test=directed`` (reads racing an event)
+   * - R10
+     - BIST is started while events are queued. They wait 20,480 cycles and
+       are then written into the cleared banks with a wrong cycle.
+     - minor
+     - BIST start drops waiting events into the drop count, no event is
+       recorded during BIST, and a clear follows it.
+     - bench ``test=bist``
+   * - R11
+     - Every tile has the same pin positions, so the lanes of rows 2 to 4
+       cannot all run straight north.
+     - minor
+     - Bits of rows 2 to 4 jog by up to about 10 um in spine A.
+     - congestion at global route of the top
+   * - R12
+     - The log is 42.0 um tall and a 38-um row cannot hold it.
+     - minor
+     - Rows are at least 43 um tall.
+     - floorplan script and check
+   * - R13
+     - Port register skew read as 5% of the period (44 ps) may be the looser
+       of two readings.
+     - minor
+     - The south strip's tree is designed to 30 ps.
+     - sign-off clocks item at the top
+   * - S1
+     - A net unknown since before a clear or BIST keeps overwriting an unknown
+       entry, so it never makes a new onset and its slot reads "never unknown"
+       while the log reports it. A net that turns unknown during the 2,048-cycle
+       clear loses its only onset.
+     - serious
+     - When a clear ends, every entry index is armed. The first write of an
+       armed entry treats the old value as known, so each net that is still
+       unknown records a new first unknown.
+     - bench ``test=directed`` (clear and BIST with unknown nets)
+   * - S2
+     - Nothing limits at-speed capture to one launch and one capture pulse.
+       A slow ``scan_en`` gives three or four ``core_clk`` edges, and the groups
+       see it at different times.
+     - serious
+     - A capture controller on the free ``core_clk`` synchronizes the fall of
+       ``scan_en`` and opens the core clock gates of all groups for exactly two
+       pulses, with ``fabric_clk`` held off. Gates latch their enables while
+       the clock is low.
+     - capture pulse test in the scan shift simulation (scripts)
+   * - S3
+     - Spine B carries 64 result bits, the 128-bit broadcast and four event
+       buses of about 21 bits, 276 wires, more than a 5-um spine holds on M4
+       and M6.
+     - serious
+     - Events leave a tile as four 6-bit beats, at one event per four cycles,
+       which is the bank's rate for that tile. Spine B then carries about 220
+       wires, and its width is set from the track count at floorplan.
+     - global route congestion of the top
+   * - S4
+     - During a fabric-only reset the master issues a write that the slave,
+       still in reset, never samples, and the master sees OKAY.
+     - serious
+     - A small responder outside the fabric reset answers ERROR to every
+       transfer started or pending while the synchronized fabric reset is
+       asserted.
+     - bench ``test=host_reset``
+   * - S5
+     - BIST leaves the log zeroed but keeps its record count, and a full log
+       can be emptied only by a core reset.
+     - serious
+     - BIST start and a host log-reset command both empty the log queue and
+       set the count to zero.
+     - bench ``test=bist``

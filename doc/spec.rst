@@ -1,0 +1,321 @@
+Twinflower-XPC specification
+============================
+
+Twinflower-XPC checks X propagation for a 64-lane two-state evaluation cluster
+of the emulation chip. The chip carries four of them. Each cycle of
+``core_clk`` (1.125 GHz) the block takes one decoded instruction bundle,
+evaluates 64 four-state operations in eight identical tiles, records the
+emulated cycle in which each net slot first became unknown, and logs unknowns
+that reach check points. A host reads the records over AHB-Lite on
+``fabric_clk``. The port-level rules, the address map and every timing rule
+that a testbench needs are in doc/interface.rst. This document gives the
+structure, clocking, floorplan and budgets behind them.
+
+Function
+--------
+
+A lane keeps ENTRIES = 128 net-state entries, each a four-state pair (value,
+unknown). One emulated cycle is ENTRIES steps, and step *n* of every lane
+writes entry *n*. The bundle gives each lane a 16-bit truth table, four 8-bit
+operand selects and two flags (X source, check point). An operand reads one of
+the lane's own entries, the latest result of any lane (the broadcast), or a
+constant unknown. Z counts as unknown throughout.
+
+The evaluator keeps the truth-table rows that agree with every known operand.
+The result is unknown when those rows disagree, and known otherwise. This is
+exact four-state evaluation of the table, so a known controlling operand
+hides an unknown one (a 0 on an AND input, say).
+
+A step is an onset when it turns a known entry unknown. Its source lane is the
+lane that carried the unknown operand on which the result depends, taking the
+lowest-numbered such operand. An X-source step has its own lane as source.
+Every onset, and every unknown at a check point, becomes an event.
+
+Throughput is 64 evaluations per cycle with no stall. Events are absorbed at
+two per cycle by the timestamp unit, and any excess is dropped and counted.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - contents
+   * - ``xpc_tile`` (8)
+     - input register and step decode, register file of 8 lanes x 128 x 2 flops
+       with one clock gate per entry index, 32 operand reads of 192 sources,
+       8 old-value reads, eight evaluators, onset and check detection, rearm
+       flags, 16-entry event queue and beat sender, result and alarm registers
+   * - port registers
+     - the 3,200-bit bundle, valid and step (stage P), and the 64 X-alarm
+       output registers, in the south strip
+   * - broadcast spine
+     - spine register in the bank-to-tile channel, then distribution registers
+       in the south strip (row 1), spine A (row 2) and spine B (rows 3 and 4)
+   * - timestamp unit
+     - four event-intake units, each with two beat receivers, two holding
+       registers and one fakeram7_2048x39 bank; the clear sequencer
+   * - assertion log
+     - 8-entry log queue and one fakeram_256x64
+   * - host interface
+     - AHB-Lite slave on ``fabric_clk``, four-phase request and acknowledge
+       crossing, core-side registers and counters
+   * - BIST
+     - one March C- controller for the five SRAMs, with a multiplexer in each
+       SRAM wrapper
+   * - clocking
+     - four clock-group wrappers, the fabric clock wrapper, the capture
+       controller and the two reset synchronizers
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - where
+     - work
+   * - P
+     - top, south strip
+     - port registers for the bundle, valid and step
+   * - I
+     - tile
+     - input register for the tile's 8 lanes, step decode
+   * - R
+     - tile
+     - 32 operand reads (192:1 per bit pair) and 8 old-value reads
+   * - E
+     - tile
+     - evaluation, entry write, result, alarm and event registers
+
+An entry written in E is read in R by the bundle two behind, so result-to-use
+is two cycles with no bypass. A result travels through the tile result
+register, the spine register, a distribution register and the tile broadcast
+register, and is visible to the bundle five behind. The compiler's bounds of
+two and five cycles are met exactly, for every lane alike.
+
+The operand mux is the tile's critical path. A select of 8 bits picks one of
+128 entries or 64 broadcast lanes for each of the value and unknown bits. The
+entry bits of a lane are placed near that lane's evaluator.
+
+Event path
+~~~~~~~~~~
+
+Events leave each tile as four 6-bit beats, at most one event every four
+cycles, which is the rate that the tile's bank can give it. This keeps the
+event wires of a tile to seven and leaves spine B room for the broadcast. Bank
+*b* serves tiles 2 *b* and 2 *b* + 1 and does one read then one write every two
+cycles, so the four banks take two events per cycle. Each bank holds 16 lanes
+x 128 steps = 2,048 slots of 39 bits: a valid bit, a 6-bit source lane and a
+32-bit cycle. The cycle is rebuilt at the bank from the two bits that travel
+with the event, which is exact while an event waits less than three emulated
+cycles. The longest wait is the queue of 16 times four cycles plus the
+pipeline, about 75 cycles, against an emulated cycle of at least 96.
+
+A clear zeroes every bank after each core reset, after BIST and on a host
+command. Nets that are already unknown when a clear ends would otherwise never
+make a new onset, since their entries stay unknown. The clear therefore arms
+every entry index, and the first write of an armed entry treats the old value
+as known. Each net that is still unknown then records a new first unknown in
+the next emulated cycle.
+
+Check events also enter the log queue, which takes up to four per cycle and
+writes one record per cycle into the 256-record log. The log stops when full
+until the host resets it.
+
+Memory test
+~~~~~~~~~~~
+
+March C-, per "Why DFT, and how it fits into the flow", section "March
+algorithms", runs on all five SRAMs at once from one controller, as
+"DFT engineering practice notes", section 5 (BIST), recommends for embedded
+SRAM. Its six elements take 10 operations per word, 20,480 cycles for the
+2,048-word banks. The log joins at addresses 0 to 255 only. Each SRAM wrapper
+holds the BIST multiplexer and forces the read data to 0 in test mode, so scan
+capture never sees an unknown from a macro.
+
+Host crossing
+~~~~~~~~~~~~~
+
+The AHB-Lite slave runs on ``fabric_clk``. A transfer to a core resource
+places address, write data and direction in a held register and raises a
+request, which crosses through a two-stage synchronizer. The core side does
+the access and raises an acknowledge with the read data held stable. The
+request and acknowledge each return to 0 before the next transfer (four-phase
+handshake). Both halves reset to the idle state, and the host side watches
+its own synchronized copy of the core reset, so a reset of either side alone
+never leaves a transfer waiting or a stale acknowledge behind.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 888.889 ps
+     - tiles, port registers, spine, timestamp unit, log, BIST
+   * - ``fabric_clk``
+     - 2.5 ns, asynchronous to ``core_clk``
+     - AHB-Lite slave and the host half of the crossing
+   * - ``scan_clk0`` .. ``scan_clk3``
+     - 3.333 ns, rising edge of group *g* at *g* x 833.3 ps
+     - shift clock of group *g*
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - timed
+   * - func
+     - 0
+     - 0
+     - normal operation on ``core_clk`` and ``fabric_clk``
+   * - shift
+     - 1
+     - 1
+     - scan chains on the four group clocks
+   * - capture
+     - 1
+     - 0
+     - at-speed launch and capture on ``core_clk``
+   * - bist
+     - 0
+     - 0
+     - functional clocks, SRAM inputs taken from the BIST controller
+
+The tester's supply limits peak current, so the shift clock reaches the tiles
+in four groups a quarter period apart ("DFT engineering practice notes",
+section 3, warns that shift toggles far more flops than functional use). Group
+0 clocks the top and tiles 0 and 4 (row 1), group 1 tiles 1 and 5, group 2
+tiles 2 and 6 and group 3 tiles 3 and 7. A tile's ``clk`` comes from its
+group's wrapper, which ORs a gated ``core_clk`` and a gated ``scan_clk`` *g*.
+The gate of the shift clock is open in shift mode. The gate of ``core_clk`` is
+open in functional use and, in test mode, only for the two pulses that the
+capture controller gives once ``scan_en`` has fallen and passed its
+synchronizer. Both gates latch their enables while their clock is low, so the
+switch is free of glitches. The fabric wrapper gives ``fabric_clk`` in
+functional use, ``scan_clk0`` in shift and no clock in capture.
+
+The capture controller's three flops run on the free ``core_clk`` and are the
+only flops outside the scan chains, because they make the capture pulses.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``fabric_rst_n`` are asynchronous inputs. Each passes a
+two-stage synchronizer and then resets its domain synchronously, because the
+kit's scan flop has no asynchronous reset. The tiles take a registered copy of
+the synchronized core reset. Every clock gate is open while its domain is in
+reset, so gated registers see the reset. In test mode the synchronizers are
+bypassed. The minimum reset length of 20 ns covers two synchronizer stages
+and the tile reset register (4 core cycles), the five-cycle broadcast flush,
+and three fabric cycles (7.5 ns) for the other side to see the reset.
+
+Scan
+----
+
+Every flop except the capture controller's is a scan flop (SDFH, with an
+inverting output). 32 chains each hold one quarter of one tile followed by a
+1/32 share of the top's flops. With about 3,300 flops per tile and 4,900 at the
+top, a chain holds about 825 + 153 = 980 flops, and the chains are balanced by
+construction. Data always moves from a later group to an earlier or the same
+group (tile, then top, which is in group 0). At each group boundary the
+launching clock rises a quarter period (833 ps) after the capturing one, which
+is the hold margin, and the setup window is at least 2.5 ns. Functional paths
+between groups are not timed in shift, because ``scan_en`` deselects D. Clock
+gates pass the clock in shift through their test enable.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - size (um)
+     - count
+   * - timestamp bank, fakeram7_2048x39
+     - 20.33 x 166.6, pins on one long edge on M4
+     - 4
+   * - log, fakeram_256x64
+     - 16.72 x 42.0, pins on M4
+     - 1
+   * - tile
+     - set from the synthesized area at 52% utilization
+     - 8
+
+The banks stand upright in a column on the west side, in two back-to-back
+pairs, with their pin edges facing the west strip, the channel between the
+pairs and the bank-to-tile channel. A 166.6-um bank leaves at most 12 um above
+and below only if the die is at most 190.6 um high, so the 2:1 outline is at
+most 381.2 x 190.6 um. The tiles stand in two columns and four rows east of
+the banks. Row 1 faces the south strip, row 2 faces spine A above it, and rows
+3 and 4 face spine B between them. Rows 2 and 3 stand back to back, and row 3
+uses the mirrored tile. The log stands upright in row 1 between the tile
+columns.
+
+Instruction and X-alarm pins lie on the south edge under the tile columns in
+lane order, lane 0 at the west end. A tile in column *c* and row *r* holds lanes
+32 *c* + 4 *j* + *r* - 1, so each tile's lanes spread across its column and its
+bits run north over the tiles on M7. AHB-Lite and test pins lie on the west
+edge. The tile's signal pins lie on its long edge facing the spine.
+
+The measured sizes and the outline derived from them are in
+runs/floorplan.rst.
+
+Power
+-----
+
+Bumps lie on a 50-um checkerboard over the block, VDD where *i* + *j* is even,
+the first at (25, 25) um. The top grid uses M9 (vertical) and M8
+(horizontal). M6 and M8 are both horizontal, so vertical M7 straps over every
+tile join M8 to the tile's M6 power pins. M5 and M6 straps in the channels and
+over the banks reach the SRAMs' M4 pins and the cell rails. The tile's grid
+uses M1 to M6.
+
+The drop limit is 3% at 1.25 times the heavier workload, which is 2.4% at the
+simulated load. The two levels' drops add, so each gets 1.2% (7.6 mV of
+0.63 V): the tile's from its M6 pins, the top's from the bumps to those pins.
+The SRAMs count 4 mW per bank and 1.5 mW for the log. Drop is analysed for the
+functional workload (every lane on random tables) and for shift at 300 MHz
+with random fill, which toggles about half of the flops every shift cycle.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - instruction input
+     - 400 ps of the 888.9 ps period outside, into the P registers
+   * - X-alarm output
+     - 445 ps outside, from the X-alarm registers
+   * - AHB-Lite
+     - 1.0 ns of 2.5 ns outside, each way
+   * - scan ports
+     - 1.33 ns of 3.333 ns outside, on the group's shift clock
+   * - port register clock arrival
+     - within 30 ps of the mean
+   * - setup and hold uncertainty
+     - 27 ps and 8 ps, with 5% OCV on cells and nets
+   * - hold buffers
+     - under 8% of cell area
+   * - SLVT cells
+     - at most 28% of cells
+   * - tile utilization
+     - 52%
+   * - top channels
+     - at most 12 um wide
+   * - scan chains
+     - 32, balanced within 5%
