@@ -1,0 +1,53 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD = build
+THREADS = 4
+
+.DELETE_ON_ERROR:
+.PHONY: default FORCE
+default: all
+
+# levels
+xpc_tile_RTL = $(sort $(wildcard rtl/common/*.v rtl/tile/*.v))
+xpc_tile_SDC = constraints/xpc_tile.func.sdc
+xpc_tile_CLOCKS = clk
+
+# The top reads the tile's ports alone and keeps each copy as an instance.
+# Its timing comes from the tile's slow view once the layout flow names that
+# in xpc_top_BOX_LIBS, and is estimated before.
+xpc_top_RTL = $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) rtl/tile/xpc_tile.v
+xpc_top_SDC = constraints/xpc_top.func.sdc
+xpc_top_CLOCKS = core_clk fabric_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3
+xpc_top_BOXES = xpc_tile
+xpc_top_MACROS = fakeram7_2048x39 fakeram_256x64
+xpc_top_INSTANCES = $(foreach copy,0 1 2 3 4 5 6 7,u_tile$(copy) xpc_tile)
+xpc_top_BOX_LIBS =
+
+# Content stamps. A stage's stamp holds its command and the digests of its
+# inputs and is rewritten only when these change, so that a stage runs again
+# when the content of an input changes and never on its date alone.
+stamp = @mkdir -p $(@D) && { printf '%s\n' '$(subst ','\'',$(2))' && sha256sum $(1); } > $@.new && \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# synthesis and equivalence
+include tools/tools.mk
+
+.PHONY: synth synth-tile synth-top
+synth-tile: $(BUILD)/xpc_tile/synth/xpc_tile.v
+synth-top: $(BUILD)/xpc_top/synth/xpc_top.v
+synth: synth-tile synth-top
+
+# Layout stages come from flow/flow.mk, which adds its final targets to
+# FLOW_TARGETS. Without it the stage targets fail.
+FLOW_TARGETS = place-tile place-top
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+.PHONY: floorplan-tile floorplan-top place-tile place-top
+floorplan-tile floorplan-top place-tile place-top:
+	@echo "$@: flow/flow.mk is missing"
+	@false
+endif
+
+.PHONY: all
+all: synth equivalence $(FLOW_TARGETS)

@@ -1,0 +1,6 @@
+# capture mode, test logic on
+set_case_analysis 1 [get_ports test_mode]
+# The D pins are selected, so that the at-speed pulses capture.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] xpc_tile.at_speed.sdc]

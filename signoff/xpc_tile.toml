@@ -1,0 +1,60 @@
+include = "signoff/xpc_tile.limits.toml"
+design = "designs/xpc_tile.json"
+patience = 2
+
+[files]
+synth = "build/xpc_tile/synth/xpc_tile.v"
+def = "build/xpc_tile/final/xpc_tile.def"
+gds = "build/xpc_tile/final/xpc_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xpc_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xpc_tile.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/xpc_tile.capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched on the placed database"
+
+# tile budgets: the top keeps 400 ps of the period ahead of each input and
+# 444.4 ps behind each output (constraints/xpc_tile.common.sdc)
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 0.4444]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 1.66667]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.91667]
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
