@@ -170,7 +170,7 @@ Emulated cycle
 ~~~~~~~~~~~~~~
 
 The emulated-cycle counter counts valid bundles with step 0 since the core
-reset. A bundle belongs to the cycle that the counter reads once the bundle
+reset. It steps at the edge that loads such a bundle into the port register. A bundle belongs to the cycle that the counter reads once the bundle
 has been counted, so the first emulated cycle after reset is 1 and bundles
 before the first step 0 belong to cycle 0. The recorded cycle is exact when a
 valid step-0 bundle follows the previous one by at least 96 cycles, which
@@ -208,9 +208,10 @@ traffic.
 The banks work in two-cycle frames. A frame phase bit is 0 in the first cycle
 after reset and toggles every cycle.
 
-* Phase 0: the bank takes one full holding register, the one it did not take
-  last when both are full (tile 2 *b* first after reset), reads the slot and
-  counts one event taken.
+* Phase 0: the bank takes one full holding register, reads the slot and
+  counts one event taken. When both are full it takes the one that it did not
+  take last. The pointer to the last one moves on every take, and points to
+  tile 2 *b* + 1 after reset, so tile 2 *b* goes first.
 * Phase 1: if the event is an onset and the slot's valid bit is 0, the slot is
   written with {valid = 1, source lane, cycle}. A slot that is already valid
   keeps its first record. A check event is offered to the log queue in this
@@ -225,7 +226,8 @@ Log queue and log
 
 The log queue has 8 entries and takes up to four check events per cycle, in
 bank order (bank 0 first). An event is taken only when the queue has a free
-entry and the log has room for it behind the queued events. Otherwise it is
+entry and the log has room for it behind the queued events. The entry that
+the queue writes to the log in the same cycle does not count as free. Otherwise it is
 counted as log overflow. The queue writes one record per cycle to the next log
 position. The log holds 256 records and stops when full.
 
@@ -246,13 +248,18 @@ ahead of the first write at *W* + 4.)
 BIST
 ~~~~
 
-The host's BIST command runs March C- (w0; up r0 w1; up r1 w0; down r0 w1;
+The host's BIST command starts BIST in the cycle after the command, in any
+phase, and abandons the frame in progress (its event stays counted as taken,
+and its slot write and log offer are lost). BIST runs March C- (w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; r0) on the four banks and the log at once, one operation per cycle,
 10 x 2,048 = 20,480 cycles. The log takes part only at addresses 0 to 255. The
 backgrounds are all zeros and all ones. The command first empties the log
 queue and sets the log count to zero. While BIST runs, every arriving event is
 dropped and counted, and events already in the holding registers are dropped
-at its start. When it ends, the result bits are set and a clear follows.
+at its start. The elements without a direction run upwards, and read data is compared in
+the next cycle. When BIST ends, BIST done and the fail bits are set one cycle
+after the last operation, and a clear follows at the next phase-0 cycle. BIST
+done and the fail bits are cleared when the next BIST command is taken.
 
 Host interface
 --------------
@@ -339,8 +346,15 @@ in one write act in the order snapshot, reset log, BIST, clear. A clear command
 during a clear or BIST, and a BIST command during BIST, are ignored. A BIST
 command during a clear stops the clear and starts BIST.
 
+A command written over AHB-Lite acts at the fifth core edge after the
+host side raises its request, before the host sees OKAY. A snapshot holds the
+counts up to the cycle before it acts.
+
 A HI read returns the latch of the last LO read of the same kind (log or
-timestamp). A log record at an index at or above LOG_COUNT holds no defined
+timestamp), also during a clear or BIST, and 0 after a core reset. An address
+with ``ahb_haddr[1:0]`` other than 0 gets ERROR. ID answers with no wait state.
+Writes to read-only core registers cross to the core and answer OKAY. In test
+mode the SRAMs are not enabled. A log record at an index at or above LOG_COUNT holds no defined
 data.
 
 Ordering on one resource
@@ -360,7 +374,7 @@ Ordering on one resource
    * - log write and host read of the log
      - The log queue goes first. A host read uses a cycle in which the queue
        writes nothing.
-   * - host read of a bank or the log during a clear or BIST
+   * - host LO read of a bank or the log during a clear or BIST
      - ERROR, with no effect.
    * - clear command and events in flight
      - As stated under Timestamp clear. Which events fall inside the clear
@@ -369,8 +383,9 @@ Ordering on one resource
    * - BIST command and events in flight
      - As for the clear.
    * - log reset and check events in flight
-     - Events in the log queue at the reset are discarded without being
-       counted. Later events are logged from position 0.
+     - Events in the log queue at the reset, and those accepted in the reset's
+       cycle, are discarded without being counted. Events refused in that cycle
+       still count as overflow. Later events are logged from position 0.
    * - snapshot and counting in the same cycle
      - The snapshot holds the counts up to the end of the previous cycle.
 

@@ -205,7 +205,8 @@ synchronizer. Both gates latch their enables while their clock is low, so the
 switch is free of glitches. The fabric wrapper gives ``fabric_clk`` in
 functional use, ``scan_clk0`` in shift and no clock in capture.
 
-The capture controller's three flops run on the free ``core_clk`` and are the
+The capture controller's four flops (a two-stage synchronizer and two pulse
+flops) run on the free ``core_clk`` and are the
 only flops outside the scan chains, because they make the capture pulses.
 
 Resets
