@@ -55,7 +55,7 @@ $(BUILD)/$(1)/$(2)/inputs.sha: FORCE $(BUILD)/$(1)/$(3) $(BUILD)/$(1)/synth/$(1)
 $(BUILD)/$(1)/$(2)/pass: $(BUILD)/$(1)/$(2)/inputs.sha
 	rm -f $$@ $$(@D)/netlist.v
 	$$(call equiv_reference,$(1),$(2),$(4)) > $$(@D)/reference.log 2>&1 || { tail -n 20 $$(@D)/reference.log; exit 1; }
-	$(if $(4),sed $$(scan_port_edits),cat) $(BUILD)/$(1)/$(3) > $$(@D)/netlist.v
+	$(if $(4),perl -0p $$(scan_port_edits),cat) $(BUILD)/$(1)/$(3) > $$(@D)/netlist.v
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['$(2)/reference.v', '$(2)/reference.v.boxes']" \
@@ -81,7 +81,8 @@ endef
 
 comma = ,
 space = $(empty) $(empty)
-scan_port_edits = -e '/^module/,/;/s/\bscan_out, *//' -e 's/^\( *\)output\( *\[[0-9:]*\]\)\? *scan_out;/\1wire\2 scan_out;/'
+# the port may stand anywhere in the header, also last with its comma on the line above
+scan_port_edits = -e 's/^(module\s+\w+\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s; s/^(module\s+\w+\s*\([^;]*?),\s*scan_out\s*\)/$$1)/s; s/^(\s*)output(\s*\[[0-9:]*\])?\s*scan_out;/$$1wire$$2 scan_out;/m'
 
 $(eval $(call equiv_stage,xpc_tile,equiv,synth/xpc_tile.v,))
 $(eval $(call equiv_stage,xpc_top,equiv,synth/xpc_top.v,))
