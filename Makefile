@@ -13,15 +13,15 @@ xpc_tile_SDC = constraints/xpc_tile.func.sdc
 xpc_tile_CLOCKS = clk
 
 # The top reads the tile's ports alone and keeps each copy as an instance.
-# Its timing comes from the tile's slow view once the layout flow names that
-# in xpc_top_BOX_LIBS, and is estimated before.
+# Its timing comes from the tile's slow view written by the layout flow.
 xpc_top_RTL = $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) rtl/tile/xpc_tile.v
 xpc_top_SDC = constraints/xpc_top.func.sdc
 xpc_top_CLOCKS = core_clk fabric_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3
 xpc_top_BOXES = xpc_tile
 xpc_top_MACROS = fakeram7_2048x39 fakeram_256x64
 xpc_top_INSTANCES = $(foreach copy,0 1 2 3 4 5 6 7,u_tile$(copy) xpc_tile)
-xpc_top_BOX_LIBS =
+# the top times the tiles by their slow view from the placed tile
+xpc_top_BOX_LIBS = build/xpc_tile/abstract/xpc_tile_slow.lib
 
 # Content stamps. A stage's stamp holds its command and the digests of its
 # inputs and is rewritten only when these change, so that a stage runs again

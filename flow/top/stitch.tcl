@@ -1,0 +1,111 @@
+source flow/stitch.tcl
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+proc hilbert_index {order x y} {
+    set side [expr {1 << $order}]
+    set index 0
+    for {set s [expr {$side >> 1}]} {$s > 0} {set s [expr {$s >> 1}]} {
+        set rx [expr {($x & $s) > 0}]
+        set ry [expr {($y & $s) > 0}]
+        incr index [expr {$s * $s * ((3 * $rx) ^ $ry)}]
+        if {$ry == 0} {
+            if {$rx == 1} {
+                set x [expr {$side - 1 - $x}]
+                set y [expr {$side - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc first_stage {inst} {
+    global sync_first_stage
+    foreach pattern $sync_first_stage {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc centre_of {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# top flops in 32 pieces
+# The flops are ordered along a Hilbert curve over the die, so each run of
+# about 170 flops is compact, and cut into 32 runs of equal length.
+set chains 32
+set order 10
+set side [expr {max([$die dx], [$die dy])}]
+set sites {}
+foreach site [scan_flops $block] {
+    lassign $site inst x y
+    set cell_x [expr {int(double($x - [$die xMin]) / $side * (1 << $order))}]
+    set cell_y [expr {int(double($y - [$die yMin]) / $side * (1 << $order))}]
+    lappend sites [list $inst $x $y [hilbert_index $order $cell_x $cell_y]]
+}
+set sites [lsort -integer -index 3 $sites]
+set count [llength $sites]
+for {set piece 0} {$piece < $chains} {incr piece} {
+    set pieces($piece) [lrange $sites [expr {$piece * $count / $chains}] [expr {($piece + 1) * $count / $chains - 1}]]
+}
+
+# chain ends
+# Chain c runs from scan_in[c] through quarter c % 4 of tile c / 4, then a
+# piece of the top, to scan_out[c].
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set tile [$block findInst "u_tile[expr {$chain / 4}]"]
+    set tile_out($chain) [$tile findITerm "scan_out\[[expr {$chain % 4}]\]"]
+    set port($chain) [$block findBTerm "scan_out\[$chain\]"]
+    set from($chain) [centre_of [$tile_out($chain) getBBox]]
+    set to($chain) [centre_of [lindex [[lindex [$port($chain) getBPins] 0] getBoxes] 0]]
+}
+
+# Pieces go to chains by least wire, cheapest pairing first, and each piece
+# runs from its end nearer the tile.
+set costs {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    for {set piece 0} {$piece < $chains} {incr piece} {
+        set first [lrange [lindex $pieces($piece) 0] 1 2]
+        set last [lrange [lindex $pieces($piece) end] 1 2]
+        set forward [expr {[distance $from($chain) $first] + [distance $last $to($chain)]}]
+        set backward [expr {[distance $from($chain) $last] + [distance $first $to($chain)]}]
+        lappend costs [list $chain $piece [expr {min($forward, $backward)}] [expr {$backward < $forward}]]
+    }
+}
+foreach entry [lsort -integer -index 2 $costs] {
+    lassign $entry chain piece cost reverse
+    if {[info exists taken_chain($chain)] || [info exists taken_piece($piece)]} {
+        continue
+    }
+    set taken_chain($chain) $piece
+    set taken_piece($piece) $chain
+    set flops {}
+    foreach site $pieces($piece) {
+        lappend flops [lindex $site 0]
+    }
+    if {$reverse} {
+        set flops [lreverse $flops]
+    }
+
+    # A chain that ended on a synchronizer's first stage would put an
+    # asynchronous pin's capture on scan_out, so the last other flop of the
+    # piece moves to its end.
+    set index [expr {[llength $flops] - 1}]
+    while {$index > 0 && [first_stage [lindex $flops $index]]} {
+        incr index -1
+    }
+    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+
+    stitch_chain $block [output_net $block $tile_out($chain)] $flops $port($chain)
+    puts [format "scan: chain %d takes %d top flops, %.0f um of hops to its ends" \
+        $chain [llength $flops] [expr {$cost / double([$block getDefUnits])}]]
+}
