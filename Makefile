@@ -51,3 +51,4 @@ endif
 
 .PHONY: all
 all: synth equivalence $(FLOW_TARGETS)
+include scripts/checks.mk

@@ -13,4 +13,4 @@ foreach lef $macro_lefs {
 read_def $build/place/$level.def
 
 # cells and macros, without the power grid that would cover them
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/$level.png
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/$level.png
