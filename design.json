@@ -1,0 +1,118 @@
+{
+  "top": "xpc_top",
+  "files": [
+    "rtl/common/xpc_clock_gate.v",
+    "rtl/common/xpc_sync.v",
+    "rtl/tile/xpc_tile.v",
+    "rtl/tile/xpc_tile_eval.v",
+    "rtl/tile/xpc_tile_lane.v",
+    "rtl/tile/xpc_tile_queue.v",
+    "rtl/top/xpc_ahb_responder.v",
+    "rtl/top/xpc_ahb_slave.v",
+    "rtl/top/xpc_bcast_spine.v",
+    "rtl/top/xpc_beat_receiver.v",
+    "rtl/top/xpc_bist.v",
+    "rtl/top/xpc_capture_control.v",
+    "rtl/top/xpc_clock_group.v",
+    "rtl/top/xpc_counter.v",
+    "rtl/top/xpc_counters.v",
+    "rtl/top/xpc_event_intake.v",
+    "rtl/top/xpc_host_regs.v",
+    "rtl/top/xpc_log_queue.v",
+    "rtl/top/xpc_port_regs.v",
+    "rtl/top/xpc_reset_sync.v",
+    "rtl/top/xpc_sram_bank.v",
+    "rtl/top/xpc_sram_log.v",
+    "rtl/top/xpc_top.v",
+    "rtl/top/xpc_ts_clear.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "scan_clk0",
+      "period_ns": null,
+      "target_ns": 3.33334
+    },
+    {
+      "port": "scan_clk1",
+      "period_ns": null,
+      "target_ns": 3.33334
+    },
+    {
+      "port": "scan_clk2",
+      "period_ns": null,
+      "target_ns": 3.33334
+    },
+    {
+      "port": "scan_clk3",
+      "period_ns": null,
+      "target_ns": 3.33334
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "xpc_top_tb",
+    "files": [
+      "tb/xpc_model.sv",
+      "tb/xpc_top_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=review",
+      "+test=rearm",
+      "+test=host",
+      "+test=bist",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=resets +first=core +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=resets +first=both +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=workload",
+      "+test=saturation"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/xpc_model.sv",
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram_256x64",
+    "xpc_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/xpc_top.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,717 @@
+  // traffic mixes, in lane steps per thousand
+  task automatic set_profile(string name);
+    mask_tables = 0;
+    stream_lanes = '1;
+    case (name)
+      "quiet": begin
+        xsource_per_mille = 0;
+        unknown_per_mille = 0;
+        broadcast_per_mille = 300;
+        check_per_mille = 50;
+      end
+      "light": begin
+        xsource_per_mille = 2;
+        unknown_per_mille = 2;
+        broadcast_per_mille = 250;
+        check_per_mille = 30;
+      end
+      "medium": begin
+        xsource_per_mille = 10;
+        unknown_per_mille = 10;
+        broadcast_per_mille = 300;
+        check_per_mille = 60;
+      end
+      "heavy": begin
+        xsource_per_mille = 60;
+        unknown_per_mille = 60;
+        broadcast_per_mille = 300;
+        check_per_mille = 250;
+      end
+      "masked": begin
+        mask_tables = 1;
+        xsource_per_mille = 30;
+        unknown_per_mille = 30;
+        broadcast_per_mille = 400;
+        check_per_mille = 120;
+      end
+      "saturation": begin
+        xsource_per_mille = 1000;
+        unknown_per_mille = 0;
+        broadcast_per_mille = 300;
+        check_per_mille = 1000;
+      end
+      default: fail($sformatf("unknown profile %s", name));
+    endcase
+  endtask
+
+  task automatic run_test(string name);
+    make_reset_reads();
+    case (name)
+      "review": test_review();
+      "rearm": test_rearm();
+      "host": test_host();
+      "bist": test_bist();
+      "random": test_random();
+      "resets": test_resets();
+      "workload": test_workload();
+      "saturation": test_saturation();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  function automatic ahb_t transfer_of(bit write, bit [16:0] addr, bit [31:0] wdata, bit [2:0] size, int gap);
+    return '{write: write, addr: addr, wdata: wdata, size: size, gap: gap, rdata: 32'd0, error: 1'b0,
+             core_a: 0, core_b: 0, fabric_a: 0, fabric_d: 0};
+  endfunction
+
+  // every lane reads a broadcast or its own entry at a check point, all known 0 right after a reset
+  bit [3199:0] reset_reads [10];
+
+  function automatic void make_reset_reads();
+    for (int s = 0; s < 10; s++) begin
+      reset_reads[s] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (l % 2 == 0) reset_reads[s][50 * l +: 50] = lane_word(16'hAAAA, 8'(128 + (l + 7 + s) % 64), 8'(128 + l), 8'd0, 8'd0, 0, 1);
+        else reset_reads[s][50 * l +: 50] = lane_word(16'hAAAA, 8'((3 * l + s) % ENTRIES), 8'(128 + s), 8'd0, 8'd0, 0, 1);
+      end
+    end
+  endfunction
+
+  task automatic push_reset_reads();
+    for (int s = 0; s < 10; s++) push_bundle(7'(s), reset_reads[s]);
+  endtask
+
+  // lane 5 is an X source at steps 10 to 19, lane 40 reads it through the broadcast at step 20
+  function automatic void unknown_pair_steps();
+    clear_steps();
+    for (int s = 10; s < 20; s++) set_lane(s, 5, lane_word(16'h0, 8'd0, 8'd0, 8'd0, 8'd0, 1, 0));
+    set_lane(20, 40, lane_word(16'hAAAA, 8'(128 + 5), 8'd0, 8'd0, 8'd0, 0, 1));
+  endfunction
+
+  task automatic check_register_map();
+    ahb_list.delete();
+    add_read(ADDR_ID);
+    add_write(ADDR_ID, 32'h0);
+    add_read(ADDR_ID, 2);
+    add_read(ADDR_CONTROL);
+    add_write(ADDR_LOG_COUNT, 32'h55);
+    add_read(ADDR_LOG_COUNT);
+    add_write(ADDR_CYCLE, 32'h77);
+    add_read(ADDR_CYCLE);
+    add_write(ADDR_SNAP, 32'h1);
+    add_write(ADDR_STATUS, 32'h3);
+    add_read(ADDR_STATUS);
+    host();
+
+    // outside the map, or not a word
+    ahb_list.delete();
+    add_read(17'h00014);
+    add_read(17'h0001C);
+    add_read(17'h00034);
+    add_read(17'h00100, 1);
+    add_read(17'h00FFC);
+    add_read(17'h01800);
+    add_read(17'h08000, 2);
+    add_read(17'h0FFFC);
+    add_write(17'h00040, 32'h1);
+    add_write(ADDR_CONTROL, 32'h2, 0, 3'd0);
+    ahb_list.push_back(transfer_of(0, ADDR_ID, 32'd0, 3'd1, 0));
+    ahb_list.push_back(transfer_of(0, ADDR_CYCLE, 32'd0, 3'd3, 0));
+    add_read(ADDR_ID);
+    add_read(ADDR_STATUS, 3);
+    host();
+    expect_register(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "no BIST from a byte write");
+  endtask
+
+  // source lane: table 0xCACA picks op1 when op2 = 1 and op3 = 0
+  task automatic check_source_rule();
+    bit [31:0] cycle;
+    clear_steps();
+    for (int s = 0; s < 10; s++) begin
+      set_lane(s, 3, lane_word(16'h0, 8'd0, 8'd0, 8'd0, 8'd0, 1, 0));
+      set_lane(s, 9, lane_word(16'h0, 8'd0, 8'd0, 8'd0, 8'd0, 1, 0));
+    end
+    for (int l = 20; l < 24; l++) begin
+      set_lane(1, l, lane_word(16'hFFFF, 8'd0, 8'd0, 8'd0, 8'd0, 0, 0));
+      set_lane(2, l, lane_word(16'h0000, 8'd0, 8'd0, 8'd0, 8'd0, 0, 0));
+    end
+    set_lane(10, 20, lane_word(16'hCACA, 8'(128 + 3), 8'(128 + 9), 8'd1, 8'd2, 0, 1));
+    set_lane(11, 21, lane_word(16'h6666, 8'(128 + 3), 8'(128 + 9), 8'd1, 8'd2, 0, 1));
+    set_lane(12, 22, lane_word(16'hCACA, 8'(128 + 3), 8'(128 + 9), 8'd2, 8'd2, 0, 1));
+    set_lane(13, 23, lane_word(16'hCACA, 8'd200, 8'(128 + 9), 8'd1, 8'd2, 0, 1));
+    wait_directed();
+    cycle = emulated_now() + 1;
+    push_cycle();
+    drain();
+    expect_slot(20, 10, 1, 6'd9, cycle, "table CACA, op0 lane 3, op1 lane 9");
+    expect_slot(21, 11, 1, 6'd3, cycle, "both operands relevant");
+    expect_slot(22, 12, 1, 6'd3, cycle, "table CACA with op2 = 0");
+    expect_slot(23, 13, 1, 6'd9, cycle, "unknown code not relevant");
+    expect_slot(3, 0, 1, 6'd3, cycle, "X source");
+  endtask
+
+  // check points in several banks in one step, then bursts that overflow the queues and the log
+  task automatic check_burst();
+    bit [31:0] cycle;
+    int base;
+    int lanes [4] = '{0, 2, 32, 34};
+    clear_steps();
+    foreach (lanes[i]) set_lane(5, lanes[i], lane_word(16'h0, 8'd0, 8'd0, 8'd0, 8'd0, 1, 1));
+    for (int l = 0; l < 4; l++) begin
+      set_lane(20, l, lane_word(16'h0, 8'd0, 8'd0, 8'd0, 8'd0, 1, 1));
+      set_lane(20, 32 + l, lane_word(16'h0, 8'd0, 8'd0, 8'd0, 8'd0, 1, 1));
+    end
+    for (int s = 40; s < 43; s++) begin
+      for (int l = 0; l < LANES; l++) set_lane(s, l, lane_word(16'h0, 8'd0, 8'd0, 8'd0, 8'd0, 1, 1));
+    end
+    wait_directed();
+    cycle = emulated_now() + 1;
+    base = reference().log_count;
+    push_cycle();
+    drain();
+    foreach (lanes[i]) expect_log(base + i, lanes[i], 5, 6'(lanes[i]), 1, cycle, "one check point per bank");
+    full_check("check-point bursts");
+  endtask
+
+  // a HI read returns the latch of the last LO read of its kind
+  task automatic check_latch_rule();
+    bit [31:0] value;
+    bit error;
+    ahb_list.delete();
+    add_read(ADDR_SLOT + 17'(8 * (ENTRIES * 20 + 10)));
+    add_read(ADDR_SLOT + 17'(8 * (ENTRIES * 3 + 0) + 4));
+    add_read(ADDR_LOG);
+    add_read(ADDR_SLOT + 17'(8 * 77 + 4), 1);
+    host(0);
+    if (ahb_list[1].error || ahb_list[1].rdata != 32'h49) fail($sformatf("TS_HI after TS_LO of another slot reads %08x", ahb_list[1].rdata));
+    if (ahb_list[3].error || ahb_list[3].rdata != 32'h49) fail($sformatf("TS_HI after LOG_LO reads %08x", ahb_list[3].rdata));
+  endtask
+
+  // host reads of a slot racing its first write, launched from 20 cycles ahead of the bundle to 11 after it
+  task automatic check_read_race();
+    int unwritten;
+    int written;
+    int lane;
+    int step;
+    int offset;
+    longint start;
+    bit [31:0] low_word;
+    bit [31:0] high_word;
+    bit error;
+    unwritten = 0;
+    written = 0;
+    for (int round = 0; round < 8; round++) begin
+      clear_steps();
+      for (int k = 0; k < 4; k++) begin
+        lane = (round * 4 + k) * 7 % LANES;
+        set_lane(32 * k + 20, lane, lane_word(16'h0, 8'd0, 8'd0, 8'd0, 8'd0, 1, 0));
+      end
+      wait_directed();
+      start = directed_taken;
+      push_cycle();
+      for (int k = 0; k < 4; k++) begin
+        lane = (round * 4 + k) * 7 % LANES;
+        step = 32 * k + 20;
+        offset = round * 4 + k - 20;
+        wait (directed_taken >= start + step + 1 + offset);
+        read_slot(ENTRIES * lane + step, low_word, high_word, error);
+        if (!error && high_word[6]) written++;
+        else if (!error) unwritten++;
+      end
+    end
+    drain();
+    $display("read race: %0d reads before the write, %0d after", unwritten, written);
+    if (unwritten == 0 || written == 0) fail("read race never hit both sides of the write");
+  endtask
+
+  task automatic test_review();
+    int valid_slots[$];
+    xpc_model model;
+    initial_reset();
+    push_reset_reads();
+    wait_not_busy();
+    check_register_map();
+    check_source_rule();
+    check_burst();
+    check_latch_rule();
+    check_read_race();
+    full_check("first run");
+
+    // every lane unknown when the core reset comes, then broadcast reads right after it
+    model = reference();
+    for (int s = 0; s < SLOTS; s++) if (model.slot[s][38]) valid_slots.push_back(s);
+    set_profile("saturation");
+    stream_on = 1;
+    core_cycles(40);
+    fork
+      reset_pulse(1, 0, RESET_NS);
+      begin
+        core_cycles(3);
+        stream_on = 0;
+        push_reset_reads();
+      end
+    join
+    wait (core_live);
+    wait_not_busy();
+    ahb_list.delete();
+    foreach (valid_slots[i]) if (i < 64) add_slot_read(valid_slots[i]);
+    host();
+    foreach (valid_slots[i]) if (i < 4) expect_slot(valid_slots[i] / ENTRIES, valid_slots[i] % ENTRIES, 0, 0, 0, "after a core reset");
+    expect_register(ADDR_LOG_COUNT, 0, 32'hFFFF_FFFF, "log count after a core reset");
+
+    // second run
+    set_profile("light");
+    stream_step = 0;
+    stream_on = 1;
+    core_cycles(300);
+    full_check("second run");
+  endtask
+
+  task automatic test_rearm();
+    bit [31:0] cycle;
+    bit [31:0] first;
+    initial_reset();
+    wait_not_busy();
+    unknown_pair_steps();
+
+    // the nets stay unknown for three cycles and keep their first record
+    first = emulated_now() + 1;
+    repeat (3) push_cycle();
+    drain();
+    expect_slot(5, 10, 1, 6'd5, first, "first unknown");
+    expect_slot(40, 20, 1, 6'd5, first, "first unknown through the broadcast");
+    full_check("three cycles");
+
+    // host clear while the nets are unknown, then the rearm gives new records
+    write_register(ADDR_CONTROL, CMD_CLEAR);
+    wait_not_busy();
+    expect_slot(5, 10, 0, 0, 0, "after the clear");
+    cycle = emulated_now() + 1;
+    push_cycle();
+    drain();
+    expect_slot(5, 10, 1, 6'd5, cycle, "rearm after a host clear");
+    expect_slot(40, 20, 1, 6'd5, cycle, "rearm after a host clear, broadcast");
+    expect_slot(5, 11, 1, 6'd5, cycle, "rearm after a host clear, next step");
+
+    // log reset with records in the log
+    expect_register(ADDR_LOG_COUNT, 4, 32'hFFFF_FFFF, "log count");
+    write_register(ADDR_CONTROL, CMD_LOG_RESET);
+    expect_register(ADDR_LOG_COUNT, 0, 32'hFFFF_FFFF, "log count after log reset");
+    cycle = emulated_now() + 1;
+    push_cycle();
+    drain();
+    expect_log(0, 40, 20, 6'd5, 0, cycle, "log restarts at position 0");
+    full_check("log reset");
+
+    // log reset while check events queue for the log
+    clear_steps();
+    for (int s = 30; s < 34; s++) begin
+      for (int l = 0; l < LANES; l++) set_lane(s, l, lane_word(16'h0, 8'd0, 8'd0, 8'd0, 8'd0, 1, 1));
+    end
+    push_cycle();
+    wait (directed.size() < ENTRIES - 60);
+    write_register(ADDR_CONTROL, CMD_LOG_RESET);
+    full_check("log reset in flight");
+
+    // reads during a clear, and a second clear command inside it
+    write_register(ADDR_CONTROL, CMD_CLEAR);
+    ahb_list.delete();
+    add_slot_read(ENTRIES * 5 + 10);
+    add_log_read(0);
+    add_write(ADDR_CONTROL, CMD_CLEAR, 4);
+    add_read(ADDR_STATUS);
+    host();
+    if (!ahb_list[0].error) fail("slot read during a clear answered OKAY");
+    if (!ahb_list[2].error) fail("log read during a clear answered OKAY");
+    wait_not_busy();
+    full_check("clear");
+
+    // clear in mid-traffic, with traffic on through its end and the rearm
+    set_profile("medium");
+    stream_step = 0;
+    stream_on = 1;
+    core_cycles(400);
+    write_register(ADDR_CONTROL, CMD_CLEAR);
+    core_cycles(2600);
+    full_check("clear in mid-traffic");
+  endtask
+
+  // the slave's response to one transfer with a reset pulse at a given core cycle of it
+  task automatic reset_in_transfer(bit core_pin, bit fabric_pin, bit write, int offset, int first_gap);
+    longint sampled;
+    bit [31:0] expected;
+    int n;
+    n = offset % 3 + 1;
+    if (core_live) begin
+      for (int i = 0; i < n; i++) begin
+        push_bundle(7'd0, '0);
+        push_idle(2);
+      end
+      wait_directed();
+      core_cycles(6);
+    end
+    expected = emulated_now();
+    ahb_list.delete();
+    if (write) add_write(ADDR_CONTROL, CMD_SNAPSHOT);
+    else add_read(ADDR_CYCLE);
+    sampled = addresses_sampled;
+    fork
+      host_request(0);
+      begin
+        wait (addresses_sampled > sampled);
+        core_cycles(offset);
+        reset_pulse(core_pin, fabric_pin, RESET_NS, 1);
+      end
+    join
+    if (!write && !ahb_list[0].error && ahb_list[0].rdata != expected) begin
+      fail($sformatf("CYCLE reads %0d with a reset at cycle %0d of the transfer, expected %0d", ahb_list[0].rdata, offset, expected));
+    end
+    host_request(2);
+
+    // accesses from the first fabric cycle after the reset
+    ahb_list.delete();
+    add_read(ADDR_ID, first_gap);
+    add_read(ADDR_CYCLE);
+    add_read(ADDR_ID);
+    add_read(ADDR_CYCLE);
+    add_read(ADDR_STATUS, 2);
+    add_read(ADDR_CYCLE, 3);
+    host_request(0);
+    foreach (ahb_list[i]) begin
+      if (core_pin && ahb_list[i].addr == ADDR_CYCLE && !ahb_list[i].error && ahb_list[i].rdata != 0) begin
+        fail($sformatf("CYCLE reads %0d after a core reset", ahb_list[i].rdata));
+      end
+    end
+    host_request(2);
+    if (write && !core_pin) begin
+      ahb_list.delete();
+      add_read(ADDR_SNAP + 17'(4 * CNT_CYCLES));
+      add_read(ADDR_SNAP + 17'(4 * CNT_EVALS));
+      host();
+    end
+    core_cycles(8);
+  endtask
+
+  // transfers back to back, traffic in the core, reset pulses at random times
+  task automatic host_storm(bit core_pin, bit fabric_pin, int pulses);
+    bit running;
+    running = 1;
+    set_profile("light");
+    stream_on = 1;
+    fork
+      begin
+        for (int p = 0; p < pulses; p++) begin
+          #(40.0 + $urandom_range(400) / 10.0);
+          reset_pulse(core_pin, fabric_pin, RESET_NS, 1'($urandom));
+        end
+        #60;
+        running = 0;
+      end
+      while (running) begin
+        ahb_list.delete();
+        repeat ($urandom_range(1, 6)) begin
+          case ($urandom_range(7))
+            0: add_read(ADDR_ID, $urandom_range(1));
+            1: add_read(ADDR_CYCLE, $urandom_range(1));
+            2: add_read(ADDR_STATUS, $urandom_range(1));
+            3: add_write(ADDR_CONTROL, CMD_SNAPSHOT, $urandom_range(1));
+            4: add_read(ADDR_SNAP + 17'(4 * $urandom_range(4)), $urandom_range(1));
+            5: add_read(ADDR_LOG_COUNT, $urandom_range(1));
+            6: add_slot_read($urandom_range(SLOTS - 1), $urandom_range(1));
+            default: add_read(ADDR_SNAP, $urandom_range(1));
+          endcase
+        end
+        host();
+      end
+    join
+    stream_on = 0;
+  endtask
+
+  task automatic test_host();
+    longint length;
+    initial_reset();
+    wait_not_busy();
+
+    // length of an undisturbed core read, in core cycles
+    ahb_list.delete();
+    add_read(ADDR_CYCLE);
+    host();
+    length = ahb_list[0].core_b - ahb_list[0].core_a;
+    $display("a CYCLE read takes %0d core cycles", length);
+    for (int offset = 0; offset <= length + 3; offset++) begin
+      reset_in_transfer(1, 0, 0, offset, offset % 2);
+      reset_in_transfer(1, 0, 1, offset, 0);
+      reset_in_transfer(0, 1, 0, offset, offset % 2);
+      reset_in_transfer(0, 1, 1, offset, 1);
+    end
+    for (int offset = 0; offset <= length + 3; offset += 3) reset_in_transfer(1, 1, offset % 2, offset, offset % 2);
+    wait_not_busy();
+
+    // the master goes on issuing transfers through resets of the fabric side, then of the core
+    host_storm(0, 1, 6);
+    host_storm(1, 0, 3);
+    host_storm(1, 1, 2);
+    wait_not_busy();
+    full_check("host");
+  endtask
+
+  task automatic test_bist();
+    bit [31:0] value;
+    bit [31:0] cycle;
+    bit error;
+    longint busy_seen;
+    longint done_seen;
+    longint clear_seen;
+    int valid_slots[$];
+    xpc_model model;
+    initial_reset();
+    wait_not_busy();
+    unknown_pair_steps();
+    repeat (2) push_cycle();
+    drain();
+    full_check("before BIST");
+
+    // BIST started in mid-traffic
+    set_profile("heavy");
+    stream_step = 0;
+    stream_on = 1;
+    core_cycles(300);
+    model = reference();
+    for (int s = 0; s < SLOTS; s++) if (model.slot[s][38]) valid_slots.push_back(s);
+    write_register(ADDR_CONTROL, CMD_BIST);
+    core_cycles(300);
+    drain();
+
+    // while it runs
+    ahb_list.delete();
+    add_slot_read(ENTRIES * 5 + 10);
+    add_log_read(0);
+    add_read(ADDR_LOG_COUNT);
+    add_write(ADDR_CONTROL, CMD_BIST);
+    add_write(ADDR_CONTROL, CMD_CLEAR);
+    add_read(ADDR_STATUS);
+    host();
+    if (!ahb_list[0].error) fail("slot read during BIST answered OKAY");
+    if (!ahb_list[2].error) fail("log read during BIST answered OKAY");
+    if (ahb_list[4].error || ahb_list[4].rdata != 0) fail("log count during BIST is not 0");
+    if (ahb_list[7].error || ahb_list[7].rdata[1] != 1'b1) fail("BIST busy not set");
+
+    // poll until BIST and the clear after it end
+    busy_seen = core_edge;
+    done_seen = 0;
+    clear_seen = 0;
+    do begin
+      core_cycles(150);
+      read_register(ADDR_STATUS, value, error);
+      if (!error && !value[1] && done_seen == 0) begin
+        done_seen = core_edge;
+        if (value[8:2] != 7'b0000001) fail($sformatf("BIST result bits %02x, expected pass", value[8:2]));
+        if (!value[0]) fail("no clear after BIST");
+      end
+      if (!error && value[1:0] == 0) clear_seen = core_edge;
+    end while (clear_seen == 0 && core_edge < busy_seen + 40000);
+    $display("BIST done after about %0d cycles, clear after about %0d more", done_seen - busy_seen, clear_seen - done_seen);
+    if (clear_seen == 0) fail("BIST never ended");
+    full_check("after BIST");
+    ahb_list.delete();
+    foreach (valid_slots[i]) if (i < 48) add_slot_read(valid_slots[i]);
+    host();
+
+    // nets still unknown get new records, and the log starts again at position 0
+    cycle = emulated_now() + 1;
+    unknown_pair_steps();
+    push_cycle();
+    drain();
+    expect_slot(5, 10, 1, 6'd5, cycle, "rearm after BIST");
+    expect_slot(40, 20, 1, 6'd5, cycle, "rearm after BIST, broadcast");
+    expect_log(0, 40, 20, 6'd5, 1, cycle, "log after BIST");
+    full_check("rearm after BIST");
+
+    // BIST during a clear stops the clear
+    write_register(ADDR_CONTROL, CMD_CLEAR);
+    core_cycles(300);
+    write_register(ADDR_CONTROL, CMD_BIST);
+    expect_register(ADDR_STATUS, 32'h2, 32'h3, "BIST busy and no clear");
+    wait_not_busy();
+    full_check("BIST during a clear");
+  endtask
+
+  // random traffic in segments, with host reads and the odd command on top
+  task automatic test_random();
+    int segments;
+    int length;
+    bit commanded;
+    longint stop;
+    string profiles [5] = '{"light", "medium", "heavy", "masked", "quiet"};
+    if (!$value$plusargs("segments=%d", segments)) segments = 5;
+    initial_reset();
+    push_reset_reads();
+    wait_not_busy();
+    for (int segment = 0; segment < segments; segment++) begin
+      set_profile(profiles[$urandom_range(4)]);
+      gap_per_mille = $urandom_range(3) == 0 ? 0 : $urandom_range(300);
+      if ($urandom_range(3) == 0) stream_lanes = {$urandom, $urandom};
+      length = $urandom_range(400, 900);
+      stream_on = 1;
+      stop = core_edge + length;
+      commanded = 0;
+      while (core_edge < stop) begin
+        ahb_list.delete();
+        repeat ($urandom_range(1, 4)) begin
+          case ($urandom_range(9))
+            0: add_read(ADDR_CYCLE, $urandom_range(2));
+            1: add_read(ADDR_LOG_COUNT, $urandom_range(2));
+            2: add_read(ADDR_STATUS, $urandom_range(2));
+            3: if (reference() != null && reference().log_count > 0) add_log_read($urandom_range(reference().log_count - 1));
+            4: add_write(ADDR_CONTROL, CMD_SNAPSHOT);
+            5: add_read(ADDR_SNAP + 17'(4 * $urandom_range(4)));
+            default: add_slot_read($urandom_range(SLOTS - 1), $urandom_range(2));
+          endcase
+        end
+        host();
+        if (!commanded && $urandom_range(30) == 0) begin
+          write_register(ADDR_CONTROL, $urandom_range(1) ? CMD_LOG_RESET : CMD_CLEAR);
+          commanded = 1;
+        end
+        core_cycles($urandom_range(30));
+      end
+      full_check($sformatf("segment %0d", segment));
+    end
+  endtask
+
+  // each reset alone and both together at the minimum length, from a random start and in mid-traffic
+  task automatic test_resets();
+    string first;
+    if (!$value$plusargs("first=%s", first)) first = "both";
+    core_rst_n = 1;
+    fabric_rst_n = 1;
+    #30;
+    if (first == "core") begin
+      // the host side still holds its random state, so only the core side is judged until it resets
+      fork
+        reset_pulse(1, 0, RESET_NS);
+        begin
+          core_cycles(2);
+          push_reset_reads();
+        end
+      join
+      set_profile("medium");
+      stream_on = 1;
+      core_cycles(300);
+      reset_pulse(0, 1, RESET_NS, 1);
+      ahb_list.delete();
+      repeat (4) add_read(ADDR_ID);
+      host();
+      stream_on = 0;
+      reset_pulse(1, 0, RESET_NS);
+    end else begin
+      fork
+        reset_pulse(1, 1, RESET_NS, 1);
+        begin
+          core_cycles(2);
+          push_reset_reads();
+        end
+      join
+      ahb_list.delete();
+      repeat (3) add_read(ADDR_ID);
+      add_read(ADDR_STATUS);
+      host();
+    end
+    wait (core_live);
+    wait_not_busy();
+    full_check("after the first resets");
+
+    // in mid-traffic
+    set_profile("medium");
+    stream_step = 0;
+    stream_on = 1;
+    core_cycles(400);
+    fork
+      reset_pulse(1, 0, RESET_NS);
+      begin
+        core_cycles(4);
+        push_reset_reads();
+      end
+    join
+    core_cycles(300);
+    host_storm(0, 1, 2);
+    stream_on = 1;
+    core_cycles(200);
+    fork
+      reset_pulse(1, 1, RESET_NS, 1);
+      begin
+        core_cycles(4);
+        push_reset_reads();
+      end
+    join
+    ahb_list.delete();
+    repeat (4) add_read(ADDR_ID);
+    repeat (4) add_read(ADDR_CYCLE);
+    host();
+    wait_not_busy();
+    stream_on = 1;
+    core_cycles(500);
+    full_check("resets in mid-traffic");
+  endtask
+
+  // every lane on random tables, a valid bundle every cycle, steps in order
+  task automatic test_workload();
+    int cycles;
+    bit [31:0] first [COUNTERS];
+    bit [31:0] last [COUNTERS];
+    real evals_per_cycle;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 4000;
+    initial_reset();
+    wait_not_busy();
+    set_profile("light");
+    gap_per_mille = 0;
+    stream_step = 0;
+    stream_on = 1;
+    core_cycles(200);
+    snapshot_counters(first);
+    core_cycles(cycles);
+    snapshot_counters(last);
+    evals_per_cycle = real'(last[CNT_EVALS] - first[CNT_EVALS]) / real'(last[CNT_CYCLES] - first[CNT_CYCLES]);
+    if (last[CNT_EVALS] - first[CNT_EVALS] != 64 * (last[CNT_CYCLES] - first[CNT_CYCLES])) begin
+      fail($sformatf("%0d evaluations in %0d cycles", last[CNT_EVALS] - first[CNT_EVALS], last[CNT_CYCLES] - first[CNT_CYCLES]));
+    end
+    $display("FIGURE evals_per_cycle %0.2f", evals_per_cycle);
+    $display("FIGURE cycles %0d", last[CNT_CYCLES] - first[CNT_CYCLES]);
+    full_check("workload");
+  endtask
+
+  // many unknown check points in every tile
+  task automatic test_saturation();
+    int cycles;
+    bit [31:0] first [COUNTERS];
+    bit [31:0] last [COUNTERS];
+    real events_per_cycle;
+    bit [31:0] value;
+    bit error;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 1500;
+    initial_reset();
+    wait_not_busy();
+    set_profile("saturation");
+    gap_per_mille = 0;
+    stream_step = 0;
+    stream_on = 1;
+    core_cycles(300);
+    snapshot_counters(first);
+    core_cycles(cycles);
+    snapshot_counters(last);
+    events_per_cycle = real'(last[CNT_TAKEN] - first[CNT_TAKEN]) / real'(last[CNT_CYCLES] - first[CNT_CYCLES]);
+    $display("FIGURE events_per_cycle %0.2f", events_per_cycle);
+    if (events_per_cycle < 1.99) fail($sformatf("%0.3f events taken per cycle", events_per_cycle));
+    expect_register(ADDR_LOG_COUNT, LOG_SIZE, 32'hFFFF_FFFF, "log full");
+    expect_register(ADDR_STATUS, 32'h200, 32'h200, "log full bit");
+    full_check("saturation");
+  endtask
+
+  task automatic snapshot_counters(output bit [31:0] values [COUNTERS]);
+    ahb_list.delete();
+    add_write(ADDR_CONTROL, CMD_SNAPSHOT);
+    for (int i = 0; i < 5; i++) add_read(ADDR_SNAP + 17'(4 * i));
+    host();
+    for (int c = 0; c < COUNTERS; c++) values[c] = '0;
+    for (int i = 0; i < 5; i++) values[i] = ahb_list[1 + i].rdata;
+  endtask
