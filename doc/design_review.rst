@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and each fault had to be shown with a failing case.
 A second reading of the plan against the requirements added cases S1 to S5.
 The table keeps each case, its severity, the fix, and the test or run that
-covers it. Bench runs are named by their plusargs (tb/xpc_tb.sv).
+covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +24,8 @@ covers it. Bench runs are named by their plusargs (tb/xpc_tb.sv).
      - All four banks are cleared in parallel after every core reset and on a
        host command. Events during the clear are dropped and counted, and a
        status bit reports the end.
-     - bench ``test=reset`` (two runs across a core reset); gate simulation
-       from random and all-ones starts
+     - bench ``test=review`` (two runs across a core reset) and ``test=resets``;
+       gate simulation from random and all-ones starts
    * - R2
      - Two lanes in different banks reach check points with unknowns in one
        step. The single-port log takes one record and loses the other without
@@ -33,14 +33,14 @@ covers it. Bench runs are named by their plusargs (tb/xpc_tb.sv).
      - serious
      - 8-entry log queue that takes up to four check events per cycle and
        writes one. Every check event that is not logged counts as overflow.
-     - bench ``test=directed`` (check burst from all banks)
+     - bench ``test=review`` (check burst from several banks)
    * - R3
      - Resets are synchronous and entry clock gates open only on a write, so
        the entry flops get no edge during reset and keep power-up values.
      - serious
      - Every clock gate is open while its domain is in reset.
-     - four-state run from reset (tools/sim.mk); gate simulation from random
-       starts
+     - four-state run from reset (``make check-fourstate``); gate simulation
+       from random starts
    * - R4
      - Table 0xCACA with op0 unknown from broadcast lane 3, op1 unknown from
        lane 9, op2 = 1 and op3 = 0. The result is unknown because of op1 alone,
@@ -48,7 +48,7 @@ covers it. Bench runs are named by their plusargs (tb/xpc_tb.sv).
      - serious
      - The source is the lowest-numbered unknown operand on which the result
        depends.
-     - bench ``test=directed``; the reference model uses the same rule
+     - bench ``test=review``; the reference model uses the same rule
    * - R5
      - A host read waits on the crossing when ``core_rst_n`` falls. The core
        half resets and never acknowledges, so ``ahb_hreadyout`` stays low, and
@@ -58,8 +58,8 @@ covers it. Bench runs are named by their plusargs (tb/xpc_tb.sv).
      - The host side ends a waiting core access with ERROR when its copy of
        the core reset asserts. Both halves reset to one idle state, and the
        reset length covers both synchronizers and three fabric cycles.
-     - bench ``test=host_reset`` (each reset in each cycle of a transfer, an
-       access in the first cycle after the reset ends)
+     - bench ``test=host`` (each reset in each cycle of a read and a write, and
+       accesses from the first fabric edge after the reset ends)
    * - R6
      - M6 (tile power pins) and M8 (top grid) are both horizontal, so no via
        joins them. SRAM supply pins lie on M4 under an M1 to M4 obstruction.
@@ -75,8 +75,8 @@ covers it. Bench runs are named by their plusargs (tb/xpc_tb.sv).
      - Tile result registers reset to known 0. The spine, distribution and
        tile broadcast registers load every cycle, and the reset length covers
        the five-cycle flush.
-     - four-state run from reset; bench ``test=directed`` (broadcast reads in
-       the first steps)
+     - four-state run from reset (``make check-fourstate``); bench ``test=review``
+       (broadcast reads in the first steps)
    * - R8
      - The plan's tile assumed 0.09 um\ :sup:`2` per cell, but 3,300 scan flops
        alone take 1,200 um\ :sup:`2`.
@@ -89,14 +89,14 @@ covers it. Bench runs are named by their plusargs (tb/xpc_tb.sv).
        the valid half of the new word is paired with the old cycle.
      - minor
      - The first half of a slot read latches the whole word.
-     - bench ``test=directed`` (reads racing an event)
+     - bench ``test=review`` (reads racing an event)
    * - R10
      - BIST is started while events are queued. They wait 20,480 cycles and
        are then written into the cleared banks with a wrong cycle.
      - minor
      - BIST start drops waiting events into the drop count, no event is
        recorded during BIST, and a clear follows it.
-     - bench ``test=bist``
+     - bench ``test=bist`` (BIST in traffic)
    * - R11
      - Every tile has the same pin positions, so the lanes of rows 2 to 4
        cannot all run straight north.
@@ -123,7 +123,7 @@ covers it. Bench runs are named by their plusargs (tb/xpc_tb.sv).
      - When a clear ends, every entry index is armed. The first write of an
        armed entry treats the old value as known, so each net that is still
        unknown records a new first unknown.
-     - bench ``test=directed`` (clear and BIST with unknown nets)
+     - bench ``test=rearm`` (host clear) and ``test=bist`` (after BIST)
    * - S2
      - Nothing limits at-speed capture to one launch and one capture pulse.
        A slow ``scan_en`` gives three or four ``core_clk`` edges, and the groups
@@ -133,7 +133,8 @@ covers it. Bench runs are named by their plusargs (tb/xpc_tb.sv).
        ``scan_en`` and opens the core clock gates of all groups for exactly two
        pulses, with ``fabric_clk`` held off. Gates latch their enables while
        the clock is low.
-     - capture pulse test in the scan shift simulation (scripts)
+     - ``make check-scan-top`` (two capture pulses in every group, none on the
+       host clock)
    * - S3
      - Spine B carries 64 result bits, the 128-bit broadcast and four event
        buses of about 21 bits, 276 wires, more than a 5-um spine holds on M4
@@ -150,11 +151,12 @@ covers it. Bench runs are named by their plusargs (tb/xpc_tb.sv).
      - A small responder outside the fabric reset answers ERROR to every
        transfer started or pending while the synchronized fabric reset is
        asserted.
-     - bench ``test=host_reset``
+     - bench ``test=host`` (fabric-only reset with transfers continuing)
    * - S5
      - BIST leaves the log zeroed but keeps its record count, and a full log
        can be emptied only by a core reset.
      - serious
      - BIST start and a host log-reset command both empty the log queue and
        set the count to zero.
-     - bench ``test=bist``
+     - bench ``test=bist`` (log after BIST) and ``test=rearm`` (log reset,
+       idle and in flight)
