@@ -134,7 +134,7 @@ covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
        pulses, with ``fabric_clk`` held off. Gates latch their enables while
        the clock is low.
      - ``make check-scan-top`` (two capture pulses in every group, none on the
-       host clock)
+       host clock); bench ``test=capture``
    * - S3
      - Spine B carries 64 result bits, the 128-bit broadcast and four event
        buses of about 21 bits, 276 wires, more than a 5-um spine holds on M4

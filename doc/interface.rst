@@ -198,12 +198,13 @@ cycles at most. The queue never stalls the pipeline.
 Bank intake
 ~~~~~~~~~~~
 
-Timestamp bank *b* (0 to 3) serves tiles 2 *b* and 2 *b* + 1. For each tile
-it has one holding register, which receives an event in the cycle after its
-last beat. A holding register that is still full when its tile's next event
-arrives drops that event (counted). It takes the new event at the same edge
-at which the bank takes the old one, so this drop does not happen in steady
-traffic.
+Timestamp bank *b* (0 to 3) serves tiles 2 *b* and 2 *b* + 1. The slot of
+step *n* of local lane *j* of tile *t* is word 1024 (*t* mod 2) + 128 *j* + *n*
+of its bank. For each tile the bank has one holding register, which receives
+an event in the cycle after its last beat. A holding register that is still
+full when its tile's next event arrives drops that event (counted). It takes
+the new event at the same edge at which the bank takes the old one, so this
+drop does not happen in steady traffic.
 
 The banks work in two-cycle frames. A frame phase bit is 0 in the first cycle
 after reset and toggles every cycle.
@@ -372,8 +373,8 @@ Ordering on one resource
        valid. It returns the slot before or after an event's write, never a
        mix, and the two halves belong to one read.
    * - log write and host read of the log
-     - The log queue goes first. A host read uses a cycle in which the queue
-       writes nothing.
+     - The log queue goes first. A host read takes the first cycle in which
+       the queue writes nothing.
    * - host LO read of a bank or the log during a clear or BIST
      - ERROR, with no effect.
    * - clear command and events in flight
@@ -440,7 +441,11 @@ from ``scan_in[c]`` through quarter *c* mod 4 of tile *c* / 4 and then a 1/32
 share of the top's registers to ``scan_out[c]``. The chains invert, since the
 kit's scan flop has only an inverting output. When ``scan_en`` falls with
 ``test_mode`` high, exactly two ``core_clk`` pulses reach all groups (launch and
-capture), with ``fabric_clk`` held off. The SRAM outputs read 0 in test mode.
+capture), with ``fabric_clk`` held off. ``scan_en`` must hold each level for
+at least four ``core_clk`` cycles. Every core-domain register, the clear and
+BIST sequencers included, advances once per capture pulse, while the SRAMs
+stay disabled, so a clear that runs on capture pulses leaves the banks as they
+were. The SRAM outputs read 0 in test mode.
 
 Tile ports
 ----------

@@ -168,6 +168,27 @@ module xpc_top_tb;
 
   always @(posedge fabric_clk) fabric_edge <= fabric_edge + 1;
 
+  // Edges that reach the registers: every edge in functional use, and in test mode two per capture.
+  // They are taken as the third and fourth edge after scan_en falls, and the tests hold the port
+  // steady around them, so only their number matters.
+  int capture_edges;
+  bit edge_reached;
+
+  initial begin
+    capture_edges = 0;
+    edge_reached = 1;
+  end
+
+  always @(posedge core_clk) begin
+    if (test_mode === 1'b1 && scan_en === 1'b0) begin
+      capture_edges <= capture_edges + 1;
+      edge_reached <= capture_edges == 2 || capture_edges == 3;
+    end else begin
+      capture_edges <= 0;
+      edge_reached <= test_mode !== 1'b1;
+    end
+  end
+
   // distance in ps from t to the nearest rising edge of either clock
   function automatic longint edge_distance_ps(longint t_ps);
     longint core_period;
@@ -205,6 +226,7 @@ module xpc_top_tb;
   longint fork_last_edge;
   longint model_edge;
   bit core_live;
+  bit model_hold;
   int most_candidates;
 
   task automatic fork_begin(bit [3:0] command);
@@ -298,6 +320,9 @@ module xpc_top_tb;
   bit [3199:0] noise_data;
   longint valid_bundles;
   longint directed_taken;
+  bit held;
+  bit [6:0] held_step;
+  bit [3199:0] held_data;
   bit reset_seen;
   bit fabric_reset_seen;
 
@@ -342,6 +367,10 @@ module xpc_top_tb;
       drive_valid = 1;
       drive_step = 7'($urandom);
       drive_data = noise_data;
+    end else if (held) begin
+      drive_valid = 1;
+      drive_step = held_step;
+      drive_data = held_data;
     end else if (directed.size() != 0) begin
       bundle = directed.pop_front();
       directed_taken++;
@@ -377,7 +406,15 @@ module xpc_top_tb;
 
   always @(negedge core_clk) begin
     xpc_model model;
-    if (reset_seen && core_high_edges >= 3) begin
+    if (model_hold) begin
+      if (core_live) begin
+        core_live = 0;
+        models.delete();
+        fork_base.delete();
+        fork_open = 0;
+        fork_closing = 0;
+      end
+    end else if (reset_seen && core_high_edges >= 3) begin
       if (!core_live) begin
         models.delete();
         fork_base.delete();
@@ -390,7 +427,7 @@ module xpc_top_tb;
         end
         core_live = 1;
       end
-      tick_models(core_edge, drive_valid, drive_step, drive_data);
+      if (edge_reached) tick_models(core_edge, drive_valid, drive_step, drive_data);
       model = reference();
       if (model != null && xalarm !== model.xalarm) begin
         fail($sformatf("xalarm %016x, model %016x, edge %0d", xalarm, model.xalarm, core_edge));
@@ -407,7 +444,7 @@ module xpc_top_tb;
         if (xalarm !== '0) fail($sformatf("xalarm %016x in reset, edge %0d", xalarm, core_edge));
       end
     end
-    if (reset_seen && fabric_reset_seen) begin
+    if (reset_seen && fabric_reset_seen && test_mode === 1'b0) begin
       if (scan_out !== '0) fail($sformatf("scan_out %08x in functional mode", scan_out));
     end
     next_bundle();
@@ -1031,6 +1068,10 @@ module xpc_top_tb;
     stream_lanes = '1;
     valid_bundles = 0;
     directed_taken = 0;
+    held = 0;
+    held_step = '0;
+    held_data = '0;
+    model_hold = 0;
     reset_seen = 0;
     fabric_reset_seen = 0;
     addresses_sampled = 0;

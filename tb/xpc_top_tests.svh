@@ -55,6 +55,7 @@
       "resets": test_resets();
       "workload": test_workload();
       "saturation": test_saturation();
+      "capture": test_capture();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -452,7 +453,50 @@
     host_storm(1, 0, 3);
     host_storm(1, 1, 2);
     wait_not_busy();
+    check_log_read_wait();
     full_check("host");
+  endtask
+
+  // Check points in tiles 0 and 1 alone give bank 0 one check event per frame, so the log queue
+  // writes in every other cycle. A log read takes the first cycle without a queue write, so it must
+  // answer as fast as on an idle log.
+  task automatic check_log_read_wait();
+    longint idle_most;
+    longint busy_most;
+    longint took;
+    bit [3199:0] data;
+    drain();
+    write_register(ADDR_CONTROL, CMD_LOG_RESET);
+
+    // records past the count hold no defined data, so these have no HI half to check them
+    ahb_list.delete();
+    for (int i = 0; i < 6; i++) add_read(ADDR_LOG + 17'(8 * i));
+    host();
+    idle_most = 0;
+    for (int i = 0; i < 6; i++) begin
+      took = ahb_list[i].fabric_d - ahb_list[i].fabric_a;
+      if (took > idle_most) idle_most = took;
+    end
+
+    data = '0;
+    for (int l = 0; l < 32; l++) begin
+      if (l % 4 < 2) data[50 * l +: 50] = lane_word(16'h0, 8'd0, 8'd0, 8'd0, 8'd0, 1, 1);
+    end
+    for (int s = 0; s < 300; s++) push_bundle(7'(s % ENTRIES), data);
+    core_cycles(60);
+    ahb_list.delete();
+    for (int i = 0; i < 8; i++) add_log_read(i);
+    host();
+    busy_most = 0;
+    for (int i = 0; i < 8; i++) begin
+      took = ahb_list[2 * i].fabric_d - ahb_list[2 * i].fabric_a;
+      if (took > busy_most) busy_most = took;
+      if (took > idle_most + 2) begin
+        fail($sformatf("log read %0d took %0d fabric cycles beside the queue's writes, %0d on an idle log", i, took, idle_most));
+      end
+    end
+    $display("log reads: at most %0d fabric cycles on an idle log, %0d beside the queue's writes", idle_most, busy_most);
+    drain();
   endtask
 
   task automatic test_bist();
@@ -714,4 +758,141 @@
     host();
     for (int c = 0; c < COUNTERS; c++) values[c] = '0;
     for (int i = 0; i < 5; i++) values[i] = ahb_list[1 + i].rdata;
+  endtask
+
+  // test mode, entered and left in the low phase of core_clk, with the shift clocks at rest
+
+  task automatic enter_shift();
+    test_mode = 1;
+    scan_en = 1;
+  endtask
+
+  task automatic leave_test_mode();
+    test_mode = 0;
+    scan_en = 0;
+  endtask
+
+  // scan_en low for both pulses, then high long enough for the capture controller to rearm
+  task automatic capture(int count = 1);
+    repeat (count) begin
+      scan_en = 0;
+      core_cycles(6);
+      scan_en = 1;
+      core_cycles(4);
+    end
+  endtask
+
+  int alarm_edges;
+
+  always @(negedge core_clk) if (xalarm[17] === 1'b1) alarm_edges++;
+
+  // Only the two capture pulses reach the registers in test mode, so exactly two of the bundles held
+  // on the port are taken. Both are step 0 and raise alarms once back in functional use.
+  task automatic check_capture_pulses();
+    bit [31:0] cycle_before;
+    bit error;
+    int lanes [4] = '{0, 17, 42, 63};
+    drain();
+    read_register(ADDR_CYCLE, cycle_before, error);
+    alarm_edges = 0;
+    held_step = 7'd0;
+    held_data = '0;
+    foreach (lanes[i]) held_data[50 * lanes[i] +: 50] = lane_word(16'h0, 8'd0, 8'd0, 8'd0, 8'd0, 1, 1);
+    core_cycles(1);
+    enter_shift();
+    held = 1;
+    core_cycles(10);
+    capture();
+    held = 0;
+    core_cycles(6);
+    leave_test_mode();
+    drain();
+    expect_register(ADDR_CYCLE, cycle_before + 2, 32'hFFFF_FFFF, "bundles taken in one capture");
+    if (alarm_edges != 2) fail($sformatf("xalarm[17] high for %0d cycles after one capture, expected 2", alarm_edges));
+    full_check("capture");
+  endtask
+
+  // A core reset stops BIST in its second element (up r0 w1), and the clear after the reset runs on
+  // capture pulses with the SRAMs disabled. The banks then keep what BIST wrote: all ones at the first
+  // addresses, which are the first steps of the first lane of each bank, and zero elsewhere. The reset
+  // falls so that the count of written words cannot be a multiple of 16, where an address bit could
+  // go astray unseen.
+  task automatic check_bist_order();
+    longint command_first;
+    longint command_last;
+    longint fall_edge;
+    int fewest;
+    int most;
+    int written;
+    bit ones;
+    bit zeros;
+    bit [31:0] low_word;
+    bit [31:0] high_word;
+    bit error;
+    int lanes [4] = '{0, 2, 32, 34};
+    ahb_list.delete();
+    add_write(ADDR_CONTROL, CMD_BIST);
+    host();
+
+    // the command acts at an edge inside the transfer, BIST writes word i of the element at the
+    // 2050 + 2i-th edge after it, and the reset stops it one to four edges after the pin falls
+    command_first = ahb_list[0].core_a + 1;
+    command_last = ahb_list[0].core_b;
+    fall_edge = command_last + 2050 + 2 * 64 - 1;
+    fewest = int'((fall_edge + 1 - command_last - 2050) / 2) + 1;
+    most = int'((fall_edge + 4 - command_first - 2050) / 2) + 1;
+    if (most >= 80) fail($sformatf("BIST command window %0d..%0d too wide for the address check", command_first, command_last));
+    wait (core_edge >= fall_edge);
+    @(negedge core_clk);
+    model_hold = 1;
+    core_rst_n = 0;
+    core_cycles(24);
+    enter_shift();
+    core_cycles(2);
+    core_rst_n = 1;
+    core_cycles(2);
+
+    // a full clear and its rearm in 2,080 pulses
+    capture(1040);
+    leave_test_mode();
+    core_cycles(30);
+    expect_register(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "after a clear on capture pulses");
+
+    ahb_list.delete();
+    for (int s = 0; s < ENTRIES; s++) add_slot_read(s);
+    host();
+    written = 0;
+    for (int s = 0; s < ENTRIES; s++) begin
+      low_word = ahb_list[2 * s].rdata;
+      high_word = ahb_list[2 * s + 1].rdata;
+      error = ahb_list[2 * s].error || ahb_list[2 * s + 1].error;
+      ones = !error && low_word == 32'hFFFF_FFFF && high_word == 32'h7F;
+      zeros = !error && low_word == 32'h0 && high_word == 32'h0;
+      if (ones && written == s) begin
+        written++;
+      end else if (!zeros) begin
+        fail($sformatf("slot lane 0 step %0d reads error %0b hi %08x lo %08x after %0d words of all ones",
+                       s, error, high_word, low_word, written));
+      end
+    end
+    $display("BIST stopped after %0d words of its second element, %0d to %0d expected", written, fewest, most);
+    if (written < fewest || written > most) fail($sformatf("BIST wrote %0d words before the reset, expected %0d to %0d", written, fewest, most));
+
+    // the same words in the other banks, and the next lane of bank 0 untouched
+    if (written == 0) return;
+    foreach (lanes[i]) begin
+      read_slot(ENTRIES * lanes[i] + written - 1, low_word, high_word, error);
+      if (error || low_word != 32'hFFFF_FFFF || high_word != 32'h7F) fail($sformatf("lane %0d step %0d not written by BIST", lanes[i], written - 1));
+      read_slot(ENTRIES * lanes[i] + written, low_word, high_word, error);
+      if (error || low_word != 32'h0 || high_word != 32'h0) fail($sformatf("lane %0d step %0d written by BIST", lanes[i], written));
+    end
+    read_slot(ENTRIES * 4, low_word, high_word, error);
+    if (error || low_word != 32'h0 || high_word != 32'h0) fail("lane 4 step 0 written by BIST");
+  endtask
+
+  task automatic test_capture();
+    initial_reset();
+    wait_not_busy();
+    check_capture_pulses();
+    check_bist_order();
   endtask
