@@ -84,3 +84,45 @@ check-floorplan-tile: $(TILE_BUILD)/place/xpc_tile.odb
 # check records.
 check-floorplan-top: $(TOP_BUILD)/place/xpc_top.odb check-floorplan-tile
 	LEVEL=xpc_top $(FLOW_CHECK) scripts/check_floorplan.tcl
+
+# tile back end
+# Every stage from the clock tree on times the functional and the shift mode.
+FLOW_TARGETS += gds-tile views-tile
+TILE_TIMING = flow/corners.tcl flow/settings/xpc_tile.tcl $(wildcard constraints/xpc_tile.*.sdc)
+
+$(TILE_BUILD)/cts/xpc_tile.odb: $(TILE_BUILD)/place/xpc_tile.odb flow/cts.tcl $(TILE_TIMING)
+	$(call flow_run,xpc_tile,$(PNR),flow/cts.tcl)
+
+$(TILE_BUILD)/route/xpc_tile.odb: $(TILE_BUILD)/cts/xpc_tile.odb flow/route.tcl $(TILE_TIMING)
+	$(call flow_run,xpc_tile,$(PNR),flow/route.tcl)
+
+$(TILE_BUILD)/eco/xpc_tile.odb: $(TILE_BUILD)/route/xpc_tile.odb flow/eco.tcl $(TILE_TIMING)
+	$(call flow_run,xpc_tile,$(PNR),flow/eco.tcl)
+
+# final database, DEF, netlist and SPEF
+$(TILE_BUILD)/final/xpc_tile.odb: $(TILE_BUILD)/eco/xpc_tile.odb flow/finish.tcl $(TILE_TIMING)
+	$(call flow_run,xpc_tile,$(PNR),flow/finish.tcl)
+
+$(TILE_BUILD)/final/xpc_tile.gds: $(TILE_BUILD)/final/xpc_tile.odb flow/gds.py
+	klayout -zz -rd def_file=$(TILE_BUILD)/final/xpc_tile.def -rd gds_file=$@ -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; false; }
+
+# views for the top, each corner in a run of its own, from constraints
+# without the driving cell
+TILE_VIEW_SDC = $(patsubst constraints/%,$(TILE_BUILD)/views/sdc/%,$(wildcard constraints/xpc_tile.*.sdc))
+
+$(TILE_BUILD)/views/sdc/%.sdc: constraints/%.sdc
+	mkdir -p $(@D) && sed -e '/set_driving_cell/d' $< > $@
+
+$(TILE_BUILD)/views/xpc_tile_%.lib: $(TILE_BUILD)/final/xpc_tile.odb flow/views.tcl $(TILE_VIEW_SDC) $(TILE_TIMING)
+	mkdir -p $(@D) && CORNERS=$* LEVEL=xpc_tile $(PNR) flow/views.tcl > $(@D)/xpc_tile_$*.log 2>&1 || { tail -n 40 $(@D)/xpc_tile_$*.log; false; }
+
+# the abstract comes from the run of the slow view
+$(TILE_BUILD)/views/xpc_tile.lef: $(TILE_BUILD)/views/xpc_tile_slow.lib ;
+
+.PHONY: cts-tile route-tile eco-tile final-tile gds-tile views-tile
+cts-tile: $(TILE_BUILD)/cts/xpc_tile.odb
+route-tile: $(TILE_BUILD)/route/xpc_tile.odb
+eco-tile: $(TILE_BUILD)/eco/xpc_tile.odb
+final-tile: $(TILE_BUILD)/final/xpc_tile.odb
+gds-tile: $(TILE_BUILD)/final/xpc_tile.gds
+views-tile: $(foreach corner,slow typical fast,$(TILE_BUILD)/views/xpc_tile_$(corner).lib) $(TILE_BUILD)/views/xpc_tile.lef

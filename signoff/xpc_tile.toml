@@ -19,6 +19,13 @@ sdc = ["constraints/xpc_tile.shift.sdc"]
 name = "capture"
 sdc = ["constraints/xpc_tile.capture.sdc"]
 
+# the top's bench, which tests the tile where it stands, uses these macros
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x64"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,46 @@
+import os
+import pya
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+vts = ("R", "L", "SL")
+
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+
+# The technology's LEF paths count from the folder of the DEF, so every LEF
+# is named here by its full path to keep the vias.
+config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + [
+    os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in vts
+]
+
+# cells from the kit's GDS, kept as instances
+cell_gds = [os.path.join(platform, "gds", "asap7sc7p5t_28_%s_220121a.gds" % vt) for vt in vts]
+config.macro_resolution_mode = 0
+config.macro_layout_files = cell_gds
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# Every cell but the vias must come from the kit's GDS. A cell that the
+# reader could not find there keeps only its LEF view or an empty outline.
+kit_cells = set()
+for path in cell_gds:
+    kit = pya.Layout()
+    kit.read(path)
+    kit_cells.update(cell.name for cell in kit.each_cell())
+missing = sorted(
+    layout.cell(index).name
+    for index in top.called_cells()
+    if not layout.cell(index).name.startswith("VIA_") and layout.cell(index).name not in kit_cells
+)
+if missing:
+    raise RuntimeError("cells without layout in the kit's GDS: " + " ".join(missing))
+
+# no time stamps, so that the same DEF always gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
+print("gds: %s, %d cells under %s" % (gds_file, len(top.called_cells()), top.name))
