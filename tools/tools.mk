@@ -26,7 +26,7 @@ synth_command = $(SYNTH) tools/synth.tcl top $(1) out $(BUILD)/$(1)/synth sdc $(
 	threads $(THREADS) effort $(SYNTH_EFFORT)
 
 define synth_stage
-$(BUILD)/$(1)/synth/inputs.sha: FORCE
+$(BUILD)/$(1)/synth/inputs.sha: FORCE $$($(1)_BOX_LIBS)
 	$$(call stamp,$$($(1)_RTL) $$(wildcard constraints/$(1).*.sdc) /opt/signoff/sdc.tcl tools/synth.tcl $$(SYNTH_LIBS) $$(SYNTH_LEFS) $$(call macro_libs,$(1)) $$(call macro_lefs,$(1)) $$($(1)_BOX_LIBS),$$(call synth_command,$(1)) $$(SYNTH_VERSION))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha $$($(1)_BOX_LIBS)
