@@ -19,6 +19,11 @@ sdc = ["constraints/xpc_tile.shift.sdc"]
 name = "capture"
 sdc = ["constraints/xpc_tile.capture.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile keeps the test-mode pin of the common scan interface; its clock selection and the SRAM bounds sit at the top, so no tile register reads it"
+
 # the top's bench, which tests the tile where it stands, uses these macros
 [[macro]]
 name = "fakeram7_2048x39"

@@ -1,0 +1,80 @@
+Runs
+====
+
+Slack in ps at the slow corner (setup) and the fast corner (hold), with 5%
+OCV and the specification's uncertainties. Area is standard-cell area in
+um\ :sup:`2`. A dash means that the run did not measure the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - first synthesis (runs/floorplan.rst)
+     - f1527a0
+     - tile
+     - synthesis
+     - +1.1 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 2,468.7
+   * - first synthesis
+     - f1527a0
+     - top
+     - synthesis
+     - +1.3 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 2,318.4
+   * - first placement
+     - d212db8
+     - tile
+     - global placement
+     - +41.6
+     - 0
+     - -10.1 (ideal clock)
+     - -
+     - -
+     - 2,756.6 at floorplan
+   * - first placement (runs/xpc_top_placement.rst)
+     - d212db8
+     - top
+     - global placement
+     - -732.6
+     - -127,500
+     - -
+     - 1.43x worst 1% (estimate)
+     - -
+     - -
+   * - tile back end (runs/xpc_tile_backend.rst)
+     - 2d5ae57
+     - tile
+     - GDS and views
+     - +18.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 3,202
+   * - tile sign-off (runs/xpc_tile_signoff.rst)
+     - 2701648
+     - tile
+     - sign-off
+     - +28.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 3,202.2

@@ -1,0 +1,43 @@
+First sign-off of the tile
+==========================
+
+The whole sign-off command ran on the tile's final layout of commit 2701648
+(``signoff run signoff/xpc_tile.toml -j 4``, 22 minutes). It judged 25 checks
+as passed and failed two:
+
+::
+
+    FAIL  structure    5 of 6 items passed, 22 s
+            fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for xpc_tile: run once with --record, and commit it
+    figures: ... cell_area_um2=3202.2 ... power_mw=5.0122 period_ns=0.88889 setup_slack_ns=0.02812 hold_slack_ns=0.009934 ...
+    SIGNOFF FAIL xpc_tile (not signed off): 25 passed; failed: structure, record
+
+Slack, hold, clocks, electrical, grid, ir, routing, drc, lvs, equivalence,
+the RTL comparison, gate simulation from random starts, coverage and mutants
+passed, the last two through the top's bench, which tests every tile where it
+stands.
+
+The tile's ``test_mode`` pin is part of the common scan interface and no tile
+register reads it, because clock selection and the SRAM bounds are at the
+top. It is now listed under ``[[allow]]`` with that reason. The record check
+needs a recorded run, which the next run writes with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow
+     - +28.1 ps
+   * - hold slack, fast
+     - +9.9 ps
+   * - cell area
+     - 3,202.2 um\ :sup:`2` (60.4% of the core)
+   * - power on the workload
+     - 5.01 mW
+
+DRC covered 36 of the die's 65 windows of 10 um, as the command samples a die
+of this size. The three SPEF files are one extraction under three names,
+since the kit has one set of extraction rules.
