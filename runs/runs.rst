@@ -68,8 +68,18 @@ um\ :sup:`2`. A dash means that the run did not measure the figure.
      - 0
      - 0
      - 3,202
-   * - tile sign-off (runs/xpc_tile_signoff.rst)
+   * - tile sign-off, first run (runs/xpc_tile_signoff.rst)
      - 2701648
+     - tile
+     - sign-off
+     - +28.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 3,202.2
+   * - tile sign-off, recorded, SIGNOFF PASS
+     - 85bde2e
      - tile
      - sign-off
      - +28.1

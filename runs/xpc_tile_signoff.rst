@@ -41,3 +41,14 @@ needs a recorded run, which the next run writes with ``--record``.
 DRC covered 36 of the die's 65 windows of 10 um, as the command samples a die
 of this size. The three SPEF files are one extraction under three names,
 since the kit has one set of extraction rules.
+
+Second run
+----------
+
+With the pin listed, the whole command ran again with ``--record`` on commit
+85bde2e and gave ``SIGNOFF PASS xpc_tile: 26 passed``, with the same slack, a
+static drop of 0.314% (2.2 mV) against the tile's 1.2% share, 17.6 ps of
+clock skew and port registers within 10.2 ps of the mean arrival. Its lines
+are in runs/excerpts/xpc_tile_signoff.txt and its figures in
+runs/signoff.csv. The drop is for the functional workload alone, because the
+command simulates one workload; the shift workload is still to be run.
