@@ -93,3 +93,7 @@ equivalence: eqcheck-tile eqcheck-top
 eqcheck-tile: $(BUILD)/xpc_tile/equiv/pass
 eqcheck-top: $(BUILD)/xpc_top/equiv/pass
 eqcheck-tile-placed: $(BUILD)/xpc_tile/equiv_placed/pass
+
+# tool-neutral name for CI
+.PHONY: equivalence-tile-placed
+equivalence-tile-placed: eqcheck-tile-placed
