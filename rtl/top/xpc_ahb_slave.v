@@ -17,6 +17,9 @@ module xpc_ahb_slave (
     output wire        data_phase,
     output reg         request,
     output reg  [14:0] address,
+    output reg         ts_region,
+    output reg         log_region,
+    output reg  [7:0]  register_select,
     output reg         write,
     output reg  [3:0]  write_data,
     input  wire        acknowledge_async,
@@ -43,6 +46,7 @@ module xpc_ahb_slave (
     wire        is_register = (word[14:4] == 11'd0) & (is_status | is_snapshot);
     wire        is_log = word[14:9] == 6'b000010;
     wire        is_ts = word[14];
+    wire [7:0]  offset_select = {offset == 4'd12, offset == 4'd11, offset == 4'd10, offset == 4'd9, offset == 4'd8, offset == 4'd4, offset == 4'd3, offset == 4'd1};
     wire        legal = (hsize == 3'b010) & (haddr[1:0] == 2'b00) & (is_id | is_register | is_log | is_ts);
     wire        accept = hreadyout & hsel & htrans[1] & hready;
 
@@ -94,10 +98,14 @@ module xpc_ahb_slave (
         end
     end
 
-    // held stable for the core side while the request is up
+    // held stable for the core side while the request is up, with the
+    // region decoded here so that the core side captures registers alone
     always @(posedge clk) begin
         if (accept) begin
             address <= word;
+            ts_region <= is_ts;
+            log_region <= is_log;
+            register_select <= offset_select;
             write <= hwrite;
         end
         if (!hreadyout && !hresp && !request && !acknowledge) begin

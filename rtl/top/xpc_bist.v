@@ -1,21 +1,23 @@
 module xpc_bist (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        command,
-    input  wire [4:0]  mismatch,
+    input  wire        start,
     output reg         active,
+    output reg  [3:0]  bank_active,
+    output reg  [3:0]  intake_active,
     output wire        write_enable,
     output wire [10:0] address,
     output wire        write_data,
+    output reg  [3:0]  bank_write_data,
     output wire        log_select,
-    output reg         compare,
     output reg         compare_log,
     output reg         expect_one,
-    output wire        start,
-    output wire        last_op,
+    output reg  [3:0]  bank_compare,
+    output reg  [3:0]  bank_expect,
+    output wire        last_op_next,
     output wire        busy,
-    output reg         done,
-    output reg  [4:0]  failed
+    output wire        busy_next,
+    output reg         done
 );
 
     // March C-, per "Why DFT, and how it fits into the flow", section "March
@@ -23,15 +25,15 @@ module xpc_bist (
     reg  [2:0]  element;
     wire [10:0] count;
     reg         second_op;
+    reg         descending;
+    reg         at_end;
     reg         finishing;
 
-    wire accept = command & ~busy;
     wire paired = (element != 3'd0) & (element != 3'd5);
     wire reading = (element != 3'd0) & ~(paired & second_op);
-    wire descending = (element == 3'd3) | (element == 3'd4);
     wire advance = ~paired | second_op;
-    wire at_end = count == 11'd2047;
     wire element_done = advance & at_end;
+    wire last_op = active & (element == 3'd5) & at_end;
 
     // one up-counter serves both orders and wraps to 0 at the end of each element
     assign address = count ^ {11{descending}};
@@ -46,18 +48,47 @@ module xpc_bist (
         .count(count)
     );
 
-    // BIST begins in the cycle after the command and drops the frame in progress
-    assign start = accept;
-    assign last_op = active & (element == 3'd5) & at_end;
+    // The last address of an element is flagged one step ahead, and the
+    // direction and write data of the next element are set with it. All three
+    // are clear whenever BIST is idle, so a start leaves them alone.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            at_end <= 1'b0;
+            descending <= 1'b0;
+            bank_write_data <= 4'b0000;
+        end else if (active) begin
+            if (advance) begin
+                at_end <= count == 11'd2046;
+            end
+            if (element_done) begin
+                descending <= (element == 3'd2) | (element == 3'd3);
+                bank_write_data <= {4{(element == 3'd0) | (element == 3'd2)}};
+            end
+        end
+    end
+
+    // BIST begins in the cycle after the start and drops the frame in progress
     assign busy = active | finishing;
 
+    // The busy flag and the last operation as they will be in the next
+    // cycle. A start never meets a running BIST, the last operation is an
+    // active cycle, and the last element reads at every step.
+    assign busy_next = rst_n & (start | active);
+    assign last_op_next = rst_n & active & (element == 3'd5) & (count == 11'd2046);
+
+    // Each bank and each intake get copies of the active flag, loaded exactly
+    // as the original, so that the bank ports are driven from registers.
     always @(posedge clk) begin
         if (!rst_n) begin
             active <= 1'b0;
+            bank_active <= 4'b0000;
+            intake_active <= 4'b0000;
             element <= 3'd0;
             second_op <= 1'b0;
         end else if (start) begin
             active <= 1'b1;
+            bank_active <= 4'b1111;
+            intake_active <= 4'b1111;
             element <= 3'd0;
             second_op <= 1'b0;
         end else begin
@@ -70,38 +101,39 @@ module xpc_bist (
                 end
                 if (last_op) begin
                     active <= 1'b0;
+                    bank_active <= 4'b0000;
+                    intake_active <= 4'b0000;
                 end
             end
         end
     end
 
-    // read data is compared in the cycle after the read
+    // Read data is compared in the cycle after the read. Each bank gets
+    // copies of the compare flag and of the expected value.
     always @(posedge clk) begin
         if (!rst_n) begin
-            compare <= 1'b0;
             compare_log <= 1'b0;
             expect_one <= 1'b0;
+            bank_compare <= 4'b0000;
+            bank_expect <= 4'b0000;
             finishing <= 1'b0;
         end else begin
-            compare <= active & reading;
+            bank_compare <= {4{active & reading}};
+            bank_expect <= {4{(element == 3'd2) | (element == 3'd4)}};
             compare_log <= active & reading & (address[10:8] == 3'd0);
             expect_one <= (element == 3'd2) | (element == 3'd4);
             finishing <= last_op;
         end
     end
 
+    // the fail bits stand in the SRAM wrappers
     always @(posedge clk) begin
         if (!rst_n) begin
             done <= 1'b0;
-            failed <= 5'd0;
-        end else if (accept) begin
+        end else if (start) begin
             done <= 1'b0;
-            failed <= 5'd0;
-        end else begin
-            failed <= failed | mismatch;
-            if (finishing) begin
-                done <= 1'b1;
-            end
+        end else if (finishing) begin
+            done <= 1'b1;
         end
     end
 

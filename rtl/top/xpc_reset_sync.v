@@ -2,10 +2,9 @@ module xpc_reset_sync (
     input  wire clk,
     input  wire test_mode,
     input  wire rst_pin_n,
-    output wire rst_n
+    output wire rst_n,
+    output wire synced_n
 );
-
-    wire synced_n;
 
     xpc_sync u_sync (
         .clk(clk),

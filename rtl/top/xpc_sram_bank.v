@@ -1,19 +1,22 @@
 module xpc_sram_bank (
     input  wire        clk,
+    input  wire        rst_n,
     input  wire        test_mode,
     input  wire        ce,
     input  wire        we,
     input  wire [10:0] address,
     input  wire [38:0] write_data,
+    input  wire        write_candidate,
+    input  wire [10:0] write_address,
     output wire [38:0] read_data,
     input  wire        bist_active,
-    input  wire        bist_ce,
+    input  wire        bist_start,
     input  wire        bist_we,
     input  wire [10:0] bist_address,
     input  wire        bist_data,
     input  wire        bist_compare,
     input  wire        bist_expect,
-    output wire        bist_mismatch
+    output wire        bist_failed
 );
 
     wire [38:0] ram_out;
@@ -23,9 +26,16 @@ module xpc_sram_bank (
     wire [38:0] ram_data;
 
     // BIST multiplexer, with the macro idle in test mode
-    assign ram_ce = ~test_mode & (bist_active ? bist_ce : ce);
-    assign ram_we = bist_active ? bist_we : we;
-    assign ram_address = bist_active ? bist_address : address;
+    // A write candidate turns into an event write when the slot's valid bit,
+    // read from this macro in the same cycle, is clear, and the bit is used
+    // last. A candidate falls in neither a clear nor a BIST run, and it leaves
+    // the port to a waiting host read when the slot is valid. The bit is taken
+    // straight from the macro, because in test mode the port is idle anyway.
+    wire slot_valid = ram_out[38];
+
+    assign ram_ce = ~test_mode & (write_candidate ? ~slot_valid | ce : bist_active | ce);
+    assign ram_we = write_candidate ? ~slot_valid : (bist_active ? bist_we : we);
+    assign ram_address = write_candidate ? (slot_valid ? address : write_address) : (bist_active ? bist_address : address);
     assign ram_data = bist_active ? {39{bist_data}} : write_data;
 
     fakeram7_2048x39 u_ram (
@@ -39,6 +49,27 @@ module xpc_sram_bank (
 
     // scan capture must never see an unknown from the macro
     assign read_data = test_mode ? 39'd0 : ram_out;
-    assign bist_mismatch = bist_compare & (read_data != {39{bist_expect}});
+
+    // The fail bit stays beside the macro, and a new BIST run clears it. The
+    // expected value is all zeros or all ones, so it picks one of two wide
+    // reductions. The mismatch is registered here and the fail bit is the
+    // held fails or the registered mismatch, which gives the same bit in
+    // every cycle, because a start never meets a compare.
+    wire any_one = |read_data;
+    wire all_ones = &read_data;
+    reg  mismatch;
+    reg  failed_held;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            mismatch <= 1'b0;
+            failed_held <= 1'b0;
+        end else begin
+            mismatch <= bist_compare & (bist_expect ? ~all_ones : any_one);
+            failed_held <= ~bist_start & (failed_held | mismatch);
+        end
+    end
+
+    assign bist_failed = failed_held | mismatch;
 
 endmodule
