@@ -434,8 +434,9 @@ the first steps after a reset returns known 0.
 Test ports
 ----------
 
-In functional and BIST use, ``test_mode`` and ``scan_en`` are 0 and
-``scan_out`` is 0. In shift mode (``test_mode`` = 1, ``scan_en`` = 1) each
+In functional and BIST use, ``test_mode`` and ``scan_en`` are 0. There
+``scan_out`` follows the last register of each chain and has no meaning (it
+reads 0 in the RTL, where the chains are not yet stitched). In shift mode (``test_mode`` = 1, ``scan_en`` = 1) each
 group's registers shift on its own ``scan_clk`` *g*. Chain *c* (0 to 31) runs
 from ``scan_in[c]`` through quarter *c* mod 4 of tile *c* / 4 and then a 1/32
 share of the top's registers to ``scan_out[c]``. The chains invert, since the

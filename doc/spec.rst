@@ -214,8 +214,12 @@ Resets
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous inputs. Each passes a
 two-stage synchronizer and then resets its domain synchronously, because the
-kit's scan flop has no asynchronous reset. The tiles take a registered copy of
-the synchronized core reset. Every clock gate is open while its domain is in
+kit's scan flop has no asynchronous reset. Each region (every tile, every
+bank intake, the clear sequencer, the log, the counters, BIST and the host
+registers) takes its own registered copy of the synchronized core reset, so
+that no reset net crosses the die in one cycle. The port registers need no
+reset beyond the valid bit's, which keeps the first counted bundle at the
+third edge. Every clock gate is open while its domain is in
 reset, so gated registers see the reset. In test mode the synchronizers are
 bypassed. The minimum reset length of 20 ns covers two synchronizer stages
 and the tile reset register (4 core cycles), the five-cycle broadcast flush,

@@ -88,3 +88,13 @@ um\ :sup:`2`. A dash means that the run did not measure the figure.
      - 0
      - 0
      - 3,202.2
+   * - top placement after pipelining (runs/xpc_top_placement.rst)
+     - 4231d03
+     - top
+     - global placement
+     - -263.5
+     - -1,827
+     - -
+     - -
+     - -
+     - 2,923 (top's own cells)

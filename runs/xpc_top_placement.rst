@@ -50,3 +50,38 @@ These need registered reset copies per region and pipeline stages on the log
 offer and the drop sums. A global-route probe showed 27% of the die over
 capacity, worst 9x near (244, 98) um, so spine B's track budget is not yet
 shown to hold. Only 5 endpoints fail on the bundle path into the tiles.
+
+After pipelining
+----------------
+
+On the current flow the RTL of the first placement gave -357.1 ps (TNS
+-29.7 ns, 373 endpoints); the earlier -732.6 ps came from an older flow. The
+RTL then gave each region its own registered reset copy, registered the log
+offers at the bank and at the log queue, passed the drop, take and overflow
+counts through a five-stage pipeline with the snapshot delayed to match, and
+gave each intake its own lagging cycle counter. No documented port cycle
+moved, and all 11 bench runs pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - WNS / TNS
+     - -357.1 ps / -29.7 ns
+     - -263.5 ps / -1.8 ns
+   * - failing endpoints
+     - 373
+     - 35 (33 core_clk, 2 scan_out)
+   * - top cells / flops
+     - 15,034 / 5,351
+     - 18,171 / 6,843
+
+The five worst endpoints belong to the flow. Port registers that end a scan
+chain are placed and locked over their pins, so their output also drives a
+scan_out pin on the west edge unbuffered (50 to 100 fF), and the repair cannot
+size them. The stitch order or the register placement must change. The worst
+path that the RTL still owns is -74 ps, in the cycle rebuild into the bank
+write data. Small netlist changes moved the results by up to 100 ps, because
+the top's placement stage has no timing repair yet.

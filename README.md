@@ -18,7 +18,7 @@ The design is **not signed off**. The figures below come from commit
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, every mode, SS with 5% OCV, 888.9 ps | >= 0 | tile +28.1 ps; top -732.6 ps at global placement | tile sign-off (85bde2e); top placement (d212db8) |
+| setup, every mode, SS with 5% OCV, 888.9 ps | >= 0 | tile +28.1 ps; top -263.5 ps at global placement | tile sign-off (85bde2e); top placement (4231d03) |
 | hold, every mode, SS and FF | >= 0 | tile +9.9 ps (FF); top not yet timed | tile sign-off (85bde2e) |
 | static IR drop at 1.25x the heavier workload | 3% (1.2% per level at the simulated load) | tile 0.31% at the functional workload (shift workload not run); top not run | tile sign-off (85bde2e) |
 | hold buffers | < 8% of cell area | tile 4.24% | tile back end (2d5ae57) |
@@ -28,7 +28,7 @@ The design is **not signed off**. The figures below come from commit
 | scan chains | 32, balanced within 5% | 32 chains of 1,076 to 1,078 flops (0.19%) | make check-chains-top (placed top) |
 | evaluations per cycle | 64 | 64 | bench test=workload |
 | events absorbed per cycle | 2 | 2.00 | bench test=saturation |
-| placed cells | about 223,000 | 173,576 at top placement (tiles 19,015 each after routing) | make check-cells-top |
+| placed cells | about 223,000 | 173,576 at the first top placement (tiles 19,015 each after routing) | make check-cells-top |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | sign-off mutants (39e43c6) |
 | RTL coverage | 90% lines and branches | 100% and 100% | sign-off coverage (39e43c6) |
 
@@ -41,8 +41,8 @@ levels, and the tile from placement to GDS and views. The tile gives
 SIGNOFF PASS at its own level (commit 85bde2e, runs/xpc_tile_signoff.rst).
 The top is not signed off, so the design as a whole is not.
 
-Open: the top misses setup by 732.6 ps at global placement, because of the
-reset fanout, the bank-to-log path and the drop sums (runs/xpc_top_placement.rst).
+Open: the top misses setup by 263.5 ps at global placement (TNS -1.8 ns), at the
+scan-chain ends on locked port registers and the cycle rebuild (runs/xpc_top_placement.rst).
 The top has no clock tree, routing or GDS yet, so every layout check of the
 top and the flat timing, the shift-workload IR and the netlist BIST simulation
 are open. signoff/pending lists each open item with its figure. The testbench
