@@ -3,7 +3,7 @@ BUILD ?= build
 BENCH_SIM = poppy sim --threads 2 --build-threads 4 --timescale 1ns/1ps
 BENCH_DIR = $(BUILD)/bench_fourstate
 BENCH_FILES = $(wildcard rtl/common/*.v rtl/tile/*.v rtl/top/*.v tb/models/*.v) tb/xpc_model.sv tb/xpc_top_tb.sv
-BENCH_TESTS = review rearm host bist random workload saturation resets
+BENCH_TESTS = review rearm host bist random workload saturation resets shift
 
 # a run passes on its own BENCH PASS line, since the simulator's exit code covers $error only
 define bench_fourstate_run
