@@ -40,22 +40,22 @@
     },
     {
       "port": "scan_clk0",
-      "period_ns": null,
+      "period_ns": 3.33334,
       "target_ns": 3.33334
     },
     {
       "port": "scan_clk1",
-      "period_ns": null,
+      "period_ns": 3.33334,
       "target_ns": 3.33334
     },
     {
       "port": "scan_clk2",
-      "period_ns": null,
+      "period_ns": 3.33334,
       "target_ns": 3.33334
     },
     {
       "port": "scan_clk3",
-      "period_ns": null,
+      "period_ns": 3.33334,
       "target_ns": 3.33334
     }
   ],
@@ -94,7 +94,8 @@
       "+test=resets +first=both +verilator+rand+reset+2 +verilator+seed+9",
       "+test=workload",
       "+test=saturation",
-      "+test=capture"
+      "+test=capture",
+      "+test=shift"
     ]
   },
   "spec": "doc/spec.rst",

@@ -61,7 +61,8 @@
       "+test=resets +first=core +verilator+rand+reset+2 +verilator+seed+5",
       "+test=resets +first=both +verilator+rand+reset+2 +verilator+seed+9",
       "+test=workload",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=shift"
     ]
   },
   "spec": "doc/spec.rst",

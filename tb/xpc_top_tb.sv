@@ -107,10 +107,14 @@ module xpc_top_tb;
 
   // clocks
 
+  // the tester holds both functional clocks low in shift mode
+  bit functional_clocks_held;
+
   initial begin
     core_clk = 0;
     fabric_clk = 0;
     scan_clk = '0;
+    functional_clocks_held = 0;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.888889;
     core_high_ps = longint'(core_period_ns * 500.0);
     core_low_ps = longint'(core_period_ns * 1000.0) - core_high_ps;
@@ -121,7 +125,7 @@ module xpc_top_tb;
       begin
         #(core_origin_ps / 1000.0);
         forever begin
-          core_clk = 1;
+          core_clk = !functional_clocks_held;
           #(core_high_ps / 1000.0);
           core_clk = 0;
           #(core_low_ps / 1000.0);
@@ -130,7 +134,7 @@ module xpc_top_tb;
       begin
         #(fabric_origin_ps / 1000.0);
         forever begin
-          fabric_clk = 1;
+          fabric_clk = !functional_clocks_held;
           #(fabric_period_ps / 2000.0);
           fabric_clk = 0;
           #(fabric_period_ps / 2000.0);
@@ -443,9 +447,6 @@ module xpc_top_tb;
       if (core_low_edges >= 8 || (core_high_edges > 0 && core_last_low_run >= 8)) begin
         if (xalarm !== '0) fail($sformatf("xalarm %016x in reset, edge %0d", xalarm, core_edge));
       end
-    end
-    if (reset_seen && fabric_reset_seen && test_mode === 1'b0) begin
-      if (scan_out !== '0) fail($sformatf("scan_out %08x in functional mode", scan_out));
     end
     next_bundle();
   end

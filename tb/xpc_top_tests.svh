@@ -56,6 +56,7 @@
       "workload": test_workload();
       "saturation": test_saturation();
       "capture": test_capture();
+      "shift": test_shift();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -895,4 +896,86 @@
     wait_not_busy();
     check_capture_pulses();
     check_bist_order();
+  endtask
+
+  // shift clocks, group g rising g quarter periods after group 0
+  localparam real SHIFT_PERIOD_NS = 3.33334;
+  localparam real SHIFT_STAGGER_NS = 0.83333;
+  localparam real SCAN_IN_DELAY_NS = 1.33;
+
+  // The longest chain holds about 1,060 flops, so from this cycle on every flop carries random fill
+  // and the shift power is steady.
+  localparam int SHIFT_FILL_CYCLES = 1200;
+
+  // Each group launches new random data on the chains of its two tiles at the tester's input delay
+  // after its own edge. The outputs are sampled there too, where no group has an edge.
+  task automatic shift_group(int group, real start_ns, int count);
+    real rise_ns;
+    for (int k = 0; k < count; k++) begin
+      rise_ns = start_ns + group * SHIFT_STAGGER_NS + k * SHIFT_PERIOD_NS;
+      #(rise_ns - $realtime);
+      scan_clk[group] = 1;
+      #(rise_ns + SCAN_IN_DELAY_NS - $realtime);
+      if (group == 0 && $isunknown({xalarm, ahb_hreadyout, ahb_hresp, ahb_hrdata})) begin
+        fail($sformatf("unknown output in shift cycle %0d: xalarm %016x, hreadyout %b, hresp %b, hrdata %08x", k, xalarm,
+                       ahb_hreadyout, ahb_hresp, ahb_hrdata));
+      end
+      scan_in[4 * group +: 4] = 4'($urandom);
+      scan_in[4 * group + 16 +: 4] = 4'($urandom);
+      #(rise_ns + SHIFT_PERIOD_NS / 2.0 - $realtime);
+      scan_clk[group] = 0;
+    end
+  endtask
+
+  // Shift with random fill on every chain, then both resets bring the design back from the state
+  // that the shift left, and a short run is checked against the model.
+  task automatic test_shift();
+    int cycles;
+    real start_ns;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 2500;
+    initial_reset();
+    core_cycles(20);
+
+    // functional clocks stopped low, then shift mode
+    model_hold = 1;
+    functional_clocks_held = 1;
+    #(fabric_period_ps / 1000.0);
+    enter_shift();
+    #5;
+    start_ns = $realtime;
+    $display("FIGURE shift_filled_ns %0.3f", start_ns + SHIFT_FILL_CYCLES * SHIFT_PERIOD_NS);
+    fork
+      shift_group(0, start_ns, cycles);
+      shift_group(1, start_ns, cycles);
+      shift_group(2, start_ns, cycles);
+      shift_group(3, start_ns, cycles);
+    join
+    $display("FIGURE shift_end_ns %0.3f", $realtime);
+    scan_in = '0;
+    #5;
+    leave_test_mode();
+    #5;
+    functional_clocks_held = 0;
+    core_cycles(4);
+
+    // the model starts once the pins are low and a core edge has seen them
+    fork
+      reset_pulse(1, 1, RESET_NS);
+      begin
+        wait (core_rst_n === 1'b0);
+        core_cycles(2);
+        model_hold = 0;
+      end
+    join
+    if (xalarm !== '0 || ahb_hreadyout !== 1'b1) begin
+      fail($sformatf("after the reset that follows shift: xalarm %016x, hreadyout %b", xalarm, ahb_hreadyout));
+    end
+    wait (core_live);
+    push_reset_reads();
+    wait_not_busy();
+    set_profile("light");
+    stream_step = 0;
+    stream_on = 1;
+    core_cycles(300);
+    full_check("after shift");
   endtask
