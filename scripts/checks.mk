@@ -27,7 +27,7 @@ xpc_top_CHECK_DEF = $(BUILD)/xpc_top/$(call latest_stage,xpc_top,def)/xpc_top.de
 require = @for file in $(2); do test -f $$file || { echo "$(1): FAIL, $$file is missing"; exit 1; }; done
 
 .PHONY: checks
-checks: check-scan-tile check-scan-top check-fourstate check-cells-tile check-cells-top check-chains-tile check-chains-top
+checks: check-scan-tile check-scan-top check-bist-top check-flat-timing check-fourstate check-cells-tile check-cells-top check-chains-tile check-chains-top
 
 # scan shift simulation
 # $(1) level, $(2) netlists, $(3) defines
@@ -96,3 +96,6 @@ check-chains-top:
 	@scripts/verdict.sh $@ $@ $(CHECK_BUILD)/chains_top.log "" python3 -B scripts/check_chains.py --name $@ \
 		--def $(xpc_top_CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS)) --block xpc_tile=$(xpc_tile_CHECK_DEF) \
 		--chains $(xpc_top_CHAINS) --spread-max $(CHAIN_SPREAD_MAX)
+
+include scripts/bist.mk
+include scripts/flat_timing.mk
