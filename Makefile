@@ -20,8 +20,8 @@ xpc_top_CLOCKS = core_clk fabric_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3
 xpc_top_BOXES = xpc_tile
 xpc_top_MACROS = fakeram7_2048x39 fakeram_256x64
 xpc_top_INSTANCES = $(foreach copy,0 1 2 3 4 5 6 7,u_tile$(copy) xpc_tile)
-# the top times the tiles by their slow view from the placed tile
-xpc_top_BOX_LIBS = build/xpc_tile/abstract/xpc_tile_slow.lib
+# the top times the tiles by their final slow view
+xpc_top_BOX_LIBS = build/xpc_tile/views/xpc_tile_slow.lib
 
 # Content stamps. A stage's stamp holds its command and the digests of its
 # inputs and is rewritten only when these change, so that a stage runs again
@@ -52,3 +52,20 @@ endif
 .PHONY: all
 all: synth equivalence $(FLOW_TARGETS)
 include scripts/checks.mk
+
+# sign-off
+# Every level is built to GDS and judged by the sign-off command, each in
+# every mode, then the shift workload's power and drop and the project's own
+# checks run. Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS = 4
+signoff_steps = \
+	"signoff run signoff/xpc_tile.toml -j $(SIGNOFF_JOBS)" \
+	"signoff run signoff/xpc_top.toml -j $(SIGNOFF_JOBS)" \
+	"signoff run signoff/xpc_tile.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)" \
+	"signoff run signoff/xpc_top.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)" \
+	"$(MAKE) -k checks check-floorplan-tile check-floorplan-top"
+
+.PHONY: signoff
+signoff: gds-tile views-tile gds-top
+	@failed=0; for step in $(signoff_steps); do echo "=== $$step"; sh -c "$$step" || failed=$$((failed + 1)); done; \
+	if [ $$failed -gt 0 ]; then echo "signoff: $$failed step(s) failed"; exit 1; fi; echo "signoff: every step passed"

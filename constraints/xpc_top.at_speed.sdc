@@ -22,8 +22,11 @@ set_output_delay {*}$outside -min 0 [get_ports ahb_* -filter "direction == outpu
 
 # scan pins
 # scan_en = 0 deselects every SI pin, so scan_in carries no data in these
-# modes and is bounded as an asynchronous pin.
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports scan_in*]
+# modes and is bounded as an asynchronous pin. The bound is the time that a
+# shift cycle leaves after the tester's 1.33 ns, because the hold padding
+# that shift mode needs into the tiles of the later groups lies on the
+# same wires.
+set_max_delay 2003.34 -ignore_clock_latency -from [get_ports scan_in*]
 # A static pin has no hold relation to a clock.
 set_false_path -hold -from [get_ports scan_in*]
 # The chains are read only in shift, so scan_out is bounded as a static pin.

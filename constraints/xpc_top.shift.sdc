@@ -31,10 +31,11 @@ set_output_delay {*}$outside -max 1330 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # functional pins
-# The tester drives them on the top's shift clock. They reach only D pins here,
-# so the at-speed budgets are kept and the shift period leaves them loose.
-set_input_delay {*}$outside -max 400 [get_ports instr_*]
-set_input_delay {*}$outside -min 0 [get_ports instr_*]
+# The instruction pins reach only the D pins of the port registers, which
+# scan_en deselects in shift, so no path from them is timed in this mode.
+set_false_path -from [get_ports instr_*]
+# The tester drives the rest on the top's shift clock, so the at-speed budgets
+# are kept and the shift period leaves them loose.
 set_output_delay {*}$outside -max 445 [get_ports xalarm*]
 set_output_delay {*}$outside -min 0 [get_ports xalarm*]
 set_input_delay {*}$outside -max 1000 [get_ports ahb_* -filter "direction == input"]

@@ -4,6 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and each fault had to be shown with a failing case.
 A second reading of the plan against the requirements added cases S1 to S5.
+The floorplan changes of the top's back end (port cells side by side, row-2
+port registers in spine A, clock wrappers at the middle, unbuffered wires
+into the tiles, chain order) were reviewed in the same way and added F1 to F3.
 The table keeps each case, its severity, the fix, and the test or run that
 covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
 
@@ -160,3 +163,33 @@ covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
        set the count to zero.
      - bench ``test=bist`` (log after BIST) and ``test=rearm`` (log reset,
        idle and in flight)
+   * - F1
+     - The input hold budget of about 38 ps at the fast corner leaves out the
+       early derate of the data path and the port registers' skew. A port
+       register clocked 30 ps after the reference needs about 73 ps, so about
+       half of the 3,272 ports need a second delay cell, and the strip with
+       row-2 registers moved out is fuller than 73%.
+     - serious
+     - The clock tree may skew registers by up to 30 ps where that pays, and
+       the hold repair pads the ports that still miss. Measured at the tree
+       stage: 702 hold cells, hold +10.0 ps at the fast corner, strip at 70 to
+       73% with them.
+     - tree stage of the top (runs/xpc_top_backend.rst); sign-off slack and
+       clocks of the top
+   * - F2
+     - The step and valid wires reach all eight tiles, about 420 um and 60 to
+       80 fF, and must not be held without buffers on one inverter.
+     - serious
+     - Only wires with a single tile input as load are held. The step and
+       valid nets are buffered by the repairs.
+     - ``flow/top/registers.tcl`` (3,200 held wires, the bundle bits only);
+       sign-off electrical of the top
+   * - F3
+     - Spine A has about 186 horizontal tracks on M4 and M6, and at least 214
+       routes pass its west end, so routes must use M2 in rows that the row-2
+       port registers fill.
+     - serious (found minor, measured to block routing)
+     - Not fixed. Global route of the top overflows by about 4,100 gcell edges
+       (0.9 tracks a crowded gcell), worst in spine A and beside the log.
+     - global route of the top (runs/xpc_top_backend.rst); listed in
+       signoff/pending

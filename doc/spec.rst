@@ -274,8 +274,19 @@ lane order, lane 0 at the west end. A tile in column *c* and row *r* holds lanes
 bits run north over the tiles on M7. AHB-Lite and test pins lie on the west
 edge. The tile's signal pins lie on its long edge facing the spine.
 
+Each instruction port takes its input buffer, its register and the
+register's output inverter side by side (the kit's scan flop has only an
+inverting output). The input buffer is a delay cell, because it gives the
+port its hold padding. These cells fill the south strip to 91%, which leaves
+no room for the clock tree and repair cells, so the registers of the row-2
+lanes stand in spine A under their tile, with their input buffers at the
+pins. The wire from each inverter into a tile runs straight north on M7
+without buffers, which could stand only in the channels beside the column.
+The clock group wrappers and the capture controller stand where spine A meets
+the channel between the tile columns, near the middle of the tree's loads.
+
 The measured sizes and the outline derived from them are in
-runs/floorplan.rst.
+runs/floorplan.rst, and the layout runs of the top in runs/xpc_top_backend.rst.
 
 Power
 -----

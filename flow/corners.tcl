@@ -51,7 +51,7 @@ proc load_stage {stage} {
 }
 
 proc load_timing {} {
-    global sdc platform dont_use signal_layers clock_layers wire_layers
+    global sdc platform dont_use hold_cells signal_layers clock_layers wire_layers
     set_mode func
     read_sdc $sdc
     source $platform/setRC.tcl
@@ -62,12 +62,19 @@ proc load_timing {} {
     # platform gives clock estimates.
     set_wire_rc -clock -layer M5
     set_dont_use $dont_use
+    if {[llength $hold_cells] > 0} {
+        unset_dont_use $hold_cells
+    }
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
 # The shift mode joins the functional one once the tree is built, so that
 # repairs also see the hold paths from scan_in, whose shift-mode delays only
 # that mode gives. Capture mode times the tile as the functional mode does.
+#
+# The port budgets of the shift mode count from the mean arrival of the shift
+# clocks, which only the shift scenes carry, so the constraints are read
+# again once those scenes exist.
 proc load_shift_mode {} {
     global level corners corner_libs scenes
     read_sdc -mode shift constraints/$level.shift.sdc
@@ -75,6 +82,7 @@ proc load_shift_mode {} {
         define_scene shift_$corner -mode shift -liberty [dict get $corner_libs $corner]
         lappend scenes shift_$corner
     }
+    read_sdc -mode shift constraints/$level.shift.sdc
     set_mode func
 }
 

@@ -2,59 +2,116 @@ include tools/pnr.mk
 
 FLOW_IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 FLOW_CHECK = openroad -no_splash -exit
-TILE_BUILD = build/xpc_tile
-TOP_BUILD = build/xpc_top
+TILE_BUILD = $(BUILD)/xpc_tile
+TOP_BUILD = $(BUILD)/xpc_top
 FLOW_TARGETS += abstract-tile image-tile image-top
 
 # A stage runs one script for one level and keeps its log beside its database.
 flow_run = mkdir -p $(@D) && LEVEL=$(1) $(2) $(3) > $(@D)/$(1).log 2>&1 || { tail -n 40 $(@D)/$(1).log; false; }
 
+# A stage's stamp holds the digests of its script, its sources and the
+# databases and views before it, so it runs again when one of them changes.
+# $(1) level, $(2) stage, $(3) script, $(4) sources, $(5) earlier results,
+# $(6) the result if it is not the stage's database
+define flow_stage
+$(BUILD)/$(1)/$(2)/inputs.sha: FORCE $(5)
+	$$(call stamp,$(3) $(4) $(5),$(3) $$(PNR_VERSION) threads $$(call pnr_threads,$(1)))
+
+$(or $(6),$(BUILD)/$(1)/$(2)/$(1).odb): $(BUILD)/$(1)/$(2)/inputs.sha
+	$$(call flow_run,$(1),$$(call pnr_command,$(1)),$(3))
+endef
+
+TILE_SOURCES = flow/setup.tcl flow/settings/xpc_tile.tcl
+TILE_TIMING = flow/corners.tcl flow/settings/xpc_tile.tcl $(wildcard constraints/xpc_tile.*.sdc) /opt/signoff/sdc.tcl
+
 # tile
-$(TILE_BUILD)/floorplan/xpc_tile.odb: $(TILE_BUILD)/synth/xpc_tile.v flow/setup.tcl flow/settings/xpc_tile.tcl flow/tile/floorplan.tcl
-	$(call flow_run,xpc_tile,$(PNR),flow/tile/floorplan.tcl)
+$(eval $(call flow_stage,xpc_tile,floorplan,flow/tile/floorplan.tcl,$(TILE_SOURCES),$(TILE_BUILD)/synth/xpc_tile.v))
+$(eval $(call flow_stage,xpc_tile,pins,flow/tile/pins.tcl,$(TILE_SOURCES),$(TILE_BUILD)/floorplan/xpc_tile.odb))
+$(eval $(call flow_stage,xpc_tile,grid,flow/tile/grid.tcl,$(TILE_SOURCES),$(TILE_BUILD)/pins/xpc_tile.odb))
+$(eval $(call flow_stage,xpc_tile,scan,flow/scan.tcl,$(TILE_SOURCES),$(TILE_BUILD)/grid/xpc_tile.odb))
+$(eval $(call flow_stage,xpc_tile,place,flow/place.tcl,$(TILE_SOURCES) flow/stitch.tcl flow/tile/stitch.tcl $(TILE_TIMING),$(TILE_BUILD)/scan/xpc_tile.odb))
 
-$(TILE_BUILD)/pins/xpc_tile.odb: $(TILE_BUILD)/floorplan/xpc_tile.odb flow/tile/pins.tcl
-	$(call flow_run,xpc_tile,$(PNR),flow/tile/pins.tcl)
+# trial views from the placed tile
+$(eval $(call flow_stage,xpc_tile,abstract,flow/abstract.tcl,$(TILE_SOURCES) $(TILE_TIMING),$(TILE_BUILD)/place/xpc_tile.odb,$(TILE_BUILD)/abstract/xpc_tile.lef))
 
-$(TILE_BUILD)/grid/xpc_tile.odb: $(TILE_BUILD)/pins/xpc_tile.odb flow/tile/grid.tcl
-	$(call flow_run,xpc_tile,$(PNR),flow/tile/grid.tcl)
-
-$(TILE_BUILD)/scan/xpc_tile.odb: $(TILE_BUILD)/grid/xpc_tile.odb flow/scan.tcl
-	$(call flow_run,xpc_tile,$(PNR),flow/scan.tcl)
-
-$(TILE_BUILD)/place/xpc_tile.odb: $(TILE_BUILD)/scan/xpc_tile.odb flow/place.tcl flow/stitch.tcl flow/tile/stitch.tcl constraints/xpc_tile.func.sdc
-	$(call flow_run,xpc_tile,$(PNR),flow/place.tcl)
-
-$(TILE_BUILD)/abstract/xpc_tile.lef: $(TILE_BUILD)/place/xpc_tile.odb flow/abstract.tcl
-	$(call flow_run,xpc_tile,$(PNR),flow/abstract.tcl)
-
-# the slow view comes from the same session as the abstract
 $(TILE_BUILD)/abstract/xpc_tile_slow.lib: $(TILE_BUILD)/abstract/xpc_tile.lef ;
+
+# tile back end
+# Every stage from the clock tree on times the functional and the shift mode.
+FLOW_TARGETS += gds-tile views-tile
+
+$(eval $(call flow_stage,xpc_tile,cts,flow/cts.tcl,$(TILE_TIMING),$(TILE_BUILD)/place/xpc_tile.odb))
+$(eval $(call flow_stage,xpc_tile,route,flow/route.tcl,$(TILE_TIMING),$(TILE_BUILD)/cts/xpc_tile.odb))
+$(eval $(call flow_stage,xpc_tile,eco,flow/eco.tcl,$(TILE_TIMING),$(TILE_BUILD)/route/xpc_tile.odb))
+
+# final database, DEF, netlist and SPEF
+$(eval $(call flow_stage,xpc_tile,final,flow/finish.tcl,$(TILE_TIMING),$(TILE_BUILD)/eco/xpc_tile.odb))
+
+$(TILE_BUILD)/final/gds.sha: FORCE $(TILE_BUILD)/final/xpc_tile.odb
+	$(call stamp,flow/gds.py $(TILE_BUILD)/final/xpc_tile.def,gds)
+
+$(TILE_BUILD)/final/xpc_tile.gds: $(TILE_BUILD)/final/gds.sha
+	klayout -zz -rd def_file=$(TILE_BUILD)/final/xpc_tile.def -rd gds_file=$@ -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; false; }
+
+# views for the top, each corner in a run of its own, from constraints
+# without the driving cell
+TILE_VIEW_SDC = $(patsubst constraints/%,$(TILE_BUILD)/views/sdc/%,$(wildcard constraints/xpc_tile.*.sdc))
+
+$(TILE_BUILD)/views/sdc/%.sdc: constraints/%.sdc
+	mkdir -p $(@D) && sed -e '/set_driving_cell/d' $< > $@
+
+define tile_view
+$(TILE_BUILD)/views/$(1).sha: FORCE $(TILE_BUILD)/final/xpc_tile.odb $(TILE_VIEW_SDC)
+	$$(call stamp,flow/views.tcl $(TILE_TIMING) $(TILE_BUILD)/final/xpc_tile.odb $(TILE_VIEW_SDC),views $(1) $$(PNR_VERSION) threads $$(PNR_THREADS))
+
+$(TILE_BUILD)/views/xpc_tile_$(1).lib: $(TILE_BUILD)/views/$(1).sha
+	mkdir -p $$(@D) && CORNERS=$(1) LEVEL=xpc_tile $$(PNR) flow/views.tcl > $$(@D)/xpc_tile_$(1).log 2>&1 || { tail -n 40 $$(@D)/xpc_tile_$(1).log; false; }
+endef
+$(foreach corner,slow typical fast,$(eval $(call tile_view,$(corner))))
+
+# the abstract comes from the run of the slow view
+$(TILE_BUILD)/views/xpc_tile.lef: $(TILE_BUILD)/views/xpc_tile_slow.lib ;
+
+TILE_VIEWS = $(foreach corner,slow typical fast,$(TILE_BUILD)/views/xpc_tile_$(corner).lib) $(TILE_BUILD)/views/xpc_tile.lef
 
 $(TILE_BUILD)/xpc_tile.png: $(TILE_BUILD)/place/xpc_tile.odb flow/image.tcl
 	$(call flow_run,xpc_tile,$(FLOW_IMAGE),flow/image.tcl)
 
 # top
-$(TOP_BUILD)/floorplan/xpc_top.odb: $(TOP_BUILD)/synth/xpc_top.v $(TILE_BUILD)/abstract/xpc_tile.lef flow/setup.tcl flow/settings/xpc_top.tcl flow/top/floorplan.tcl
-	$(call flow_run,xpc_top,$(PNR),flow/top/floorplan.tcl)
+# Every stage reads the tile's final views.
+TOP_SOURCES = flow/setup.tcl flow/settings/xpc_top.tcl $(TILE_VIEWS)
+TOP_TIMING = flow/corners.tcl flow/settings/xpc_top.tcl $(wildcard constraints/xpc_top.*.sdc) /opt/signoff/sdc.tcl $(TILE_VIEWS)
 
-$(TOP_BUILD)/pins/xpc_top.odb: $(TOP_BUILD)/floorplan/xpc_top.odb flow/top/pins.tcl
-	$(call flow_run,xpc_top,$(PNR),flow/top/pins.tcl)
+$(eval $(call flow_stage,xpc_top,floorplan,flow/top/floorplan.tcl,$(TOP_SOURCES),$(TOP_BUILD)/synth/xpc_top.v))
+$(eval $(call flow_stage,xpc_top,pins,flow/top/pins.tcl,$(TOP_SOURCES),$(TOP_BUILD)/floorplan/xpc_top.odb))
+$(eval $(call flow_stage,xpc_top,grid,flow/top/grid.tcl,$(TOP_SOURCES),$(TOP_BUILD)/pins/xpc_top.odb))
+$(eval $(call flow_stage,xpc_top,scan,flow/scan.tcl,$(TOP_SOURCES),$(TOP_BUILD)/grid/xpc_top.odb))
+$(eval $(call flow_stage,xpc_top,registers,flow/top/registers.tcl,$(TOP_SOURCES) $(wildcard constraints/xpc_top.*.sdc) /opt/signoff/sdc.tcl,$(TOP_BUILD)/scan/xpc_top.odb))
+$(eval $(call flow_stage,xpc_top,place,flow/place.tcl,$(TOP_SOURCES) flow/stitch.tcl flow/top/stitch.tcl $(TOP_TIMING),$(TOP_BUILD)/registers/xpc_top.odb))
 
-$(TOP_BUILD)/grid/xpc_top.odb: $(TOP_BUILD)/pins/xpc_top.odb flow/top/grid.tcl
-	$(call flow_run,xpc_top,$(PNR),flow/top/grid.tcl)
+# top back end
+FLOW_TARGETS += gds-top
 
-$(TOP_BUILD)/scan/xpc_top.odb: $(TOP_BUILD)/grid/xpc_top.odb flow/scan.tcl
-	$(call flow_run,xpc_top,$(PNR),flow/scan.tcl)
+$(eval $(call flow_stage,xpc_top,cts,flow/cts.tcl,$(TOP_TIMING),$(TOP_BUILD)/place/xpc_top.odb))
+$(eval $(call flow_stage,xpc_top,route,flow/route.tcl,$(TOP_TIMING),$(TOP_BUILD)/cts/xpc_top.odb))
+$(eval $(call flow_stage,xpc_top,eco,flow/eco.tcl,$(TOP_TIMING),$(TOP_BUILD)/route/xpc_top.odb))
+$(eval $(call flow_stage,xpc_top,final,flow/finish.tcl,$(TOP_TIMING),$(TOP_BUILD)/eco/xpc_top.odb))
 
-$(TOP_BUILD)/registers/xpc_top.odb: $(TOP_BUILD)/scan/xpc_top.odb flow/top/registers.tcl
-	$(call flow_run,xpc_top,$(PNR),flow/top/registers.tcl)
+# The tiles come from the tile's GDS. The SRAMs have no layout in the kit
+# and keep their abstract.
+$(TOP_BUILD)/final/gds.sha: FORCE $(TOP_BUILD)/final/xpc_top.odb $(TILE_BUILD)/final/xpc_tile.gds
+	$(call stamp,flow/gds.py $(TOP_BUILD)/final/xpc_top.def $(TILE_BUILD)/final/xpc_tile.gds,gds)
 
-$(TOP_BUILD)/place/xpc_top.odb: $(TOP_BUILD)/registers/xpc_top.odb flow/place.tcl flow/stitch.tcl flow/top/stitch.tcl constraints/xpc_top.func.sdc
-	$(call flow_run,xpc_top,$(PNR),flow/place.tcl)
+$(TOP_BUILD)/final/xpc_top.gds: $(TOP_BUILD)/final/gds.sha
+	klayout -zz -rd def_file=$(TOP_BUILD)/final/xpc_top.def -rd gds_file=$@ \
+		-rd block_gds=$(TILE_BUILD)/final/xpc_tile.gds -rd abstract_cells="fakeram7_2048x39 fakeram_256x64" \
+		-r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; false; }
 
 $(TOP_BUILD)/xpc_top.png: $(TOP_BUILD)/place/xpc_top.odb flow/image.tcl
 	$(call flow_run,xpc_top,$(FLOW_IMAGE),flow/image.tcl)
+
+$(TOP_BUILD)/xpc_top_final.png: $(TOP_BUILD)/final/xpc_top.odb flow/image.tcl
+	mkdir -p $(@D) && LEVEL=xpc_top IMAGE_STAGE=final $(FLOW_IMAGE) flow/image.tcl > $(@D)/image_final.log 2>&1 || { tail -n 40 $(@D)/image_final.log; false; }
 
 # stage targets
 .PHONY: floorplan-tile pins-tile grid-tile scan-tile place-tile abstract-tile image-tile
@@ -66,6 +123,14 @@ place-tile: $(TILE_BUILD)/place/xpc_tile.odb
 abstract-tile: $(TILE_BUILD)/abstract/xpc_tile.lef
 image-tile: $(TILE_BUILD)/xpc_tile.png
 
+.PHONY: cts-tile route-tile eco-tile final-tile gds-tile views-tile
+cts-tile: $(TILE_BUILD)/cts/xpc_tile.odb
+route-tile: $(TILE_BUILD)/route/xpc_tile.odb
+eco-tile: $(TILE_BUILD)/eco/xpc_tile.odb
+final-tile: $(TILE_BUILD)/final/xpc_tile.odb
+gds-tile: $(TILE_BUILD)/final/xpc_tile.gds
+views-tile: $(TILE_VIEWS)
+
 .PHONY: floorplan-top pins-top grid-top scan-top registers-top place-top image-top
 floorplan-top: $(TOP_BUILD)/floorplan/xpc_top.odb
 pins-top: $(TOP_BUILD)/pins/xpc_top.odb
@@ -73,7 +138,14 @@ grid-top: $(TOP_BUILD)/grid/xpc_top.odb
 scan-top: $(TOP_BUILD)/scan/xpc_top.odb
 registers-top: $(TOP_BUILD)/registers/xpc_top.odb
 place-top: $(TOP_BUILD)/place/xpc_top.odb
-image-top: $(TOP_BUILD)/xpc_top.png
+image-top: $(TOP_BUILD)/xpc_top.png $(TOP_BUILD)/xpc_top_final.png
+
+.PHONY: cts-top route-top eco-top final-top gds-top
+cts-top: $(TOP_BUILD)/cts/xpc_top.odb
+route-top: $(TOP_BUILD)/route/xpc_top.odb
+eco-top: $(TOP_BUILD)/eco/xpc_top.odb
+final-top: $(TOP_BUILD)/final/xpc_top.odb
+gds-top: $(TOP_BUILD)/final/xpc_top.gds
 
 # floorplan and scan targets of the placed levels
 .PHONY: check-floorplan-tile check-floorplan-top
@@ -84,45 +156,3 @@ check-floorplan-tile: $(TILE_BUILD)/place/xpc_tile.odb
 # check records.
 check-floorplan-top: $(TOP_BUILD)/place/xpc_top.odb check-floorplan-tile
 	LEVEL=xpc_top $(FLOW_CHECK) scripts/check_floorplan.tcl
-
-# tile back end
-# Every stage from the clock tree on times the functional and the shift mode.
-FLOW_TARGETS += gds-tile views-tile
-TILE_TIMING = flow/corners.tcl flow/settings/xpc_tile.tcl $(wildcard constraints/xpc_tile.*.sdc)
-
-$(TILE_BUILD)/cts/xpc_tile.odb: $(TILE_BUILD)/place/xpc_tile.odb flow/cts.tcl $(TILE_TIMING)
-	$(call flow_run,xpc_tile,$(PNR),flow/cts.tcl)
-
-$(TILE_BUILD)/route/xpc_tile.odb: $(TILE_BUILD)/cts/xpc_tile.odb flow/route.tcl $(TILE_TIMING)
-	$(call flow_run,xpc_tile,$(PNR),flow/route.tcl)
-
-$(TILE_BUILD)/eco/xpc_tile.odb: $(TILE_BUILD)/route/xpc_tile.odb flow/eco.tcl $(TILE_TIMING)
-	$(call flow_run,xpc_tile,$(PNR),flow/eco.tcl)
-
-# final database, DEF, netlist and SPEF
-$(TILE_BUILD)/final/xpc_tile.odb: $(TILE_BUILD)/eco/xpc_tile.odb flow/finish.tcl $(TILE_TIMING)
-	$(call flow_run,xpc_tile,$(PNR),flow/finish.tcl)
-
-$(TILE_BUILD)/final/xpc_tile.gds: $(TILE_BUILD)/final/xpc_tile.odb flow/gds.py
-	klayout -zz -rd def_file=$(TILE_BUILD)/final/xpc_tile.def -rd gds_file=$@ -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; false; }
-
-# views for the top, each corner in a run of its own, from constraints
-# without the driving cell
-TILE_VIEW_SDC = $(patsubst constraints/%,$(TILE_BUILD)/views/sdc/%,$(wildcard constraints/xpc_tile.*.sdc))
-
-$(TILE_BUILD)/views/sdc/%.sdc: constraints/%.sdc
-	mkdir -p $(@D) && sed -e '/set_driving_cell/d' $< > $@
-
-$(TILE_BUILD)/views/xpc_tile_%.lib: $(TILE_BUILD)/final/xpc_tile.odb flow/views.tcl $(TILE_VIEW_SDC) $(TILE_TIMING)
-	mkdir -p $(@D) && CORNERS=$* LEVEL=xpc_tile $(PNR) flow/views.tcl > $(@D)/xpc_tile_$*.log 2>&1 || { tail -n 40 $(@D)/xpc_tile_$*.log; false; }
-
-# the abstract comes from the run of the slow view
-$(TILE_BUILD)/views/xpc_tile.lef: $(TILE_BUILD)/views/xpc_tile_slow.lib ;
-
-.PHONY: cts-tile route-tile eco-tile final-tile gds-tile views-tile
-cts-tile: $(TILE_BUILD)/cts/xpc_tile.odb
-route-tile: $(TILE_BUILD)/route/xpc_tile.odb
-eco-tile: $(TILE_BUILD)/eco/xpc_tile.odb
-final-tile: $(TILE_BUILD)/final/xpc_tile.odb
-gds-tile: $(TILE_BUILD)/final/xpc_tile.gds
-views-tile: $(foreach corner,slow typical fast,$(TILE_BUILD)/views/xpc_tile_$(corner).lib) $(TILE_BUILD)/views/xpc_tile.lef

@@ -15,29 +15,40 @@ config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] +
     os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in vts
 ]
 
-# cells from the kit's GDS, kept as instances
+# cells from the kit's GDS and hardened blocks from their own, kept as
+# instances
 cell_gds = [os.path.join(platform, "gds", "asap7sc7p5t_28_%s_220121a.gds" % vt) for vt in vts]
+block_gds = globals().get("block_gds", "").split()
+abstract_cells = set(globals().get("abstract_cells", "").split())
 config.macro_resolution_mode = 0
-config.macro_layout_files = cell_gds
+config.macro_layout_files = cell_gds + block_gds
 
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# Every cell but the vias must come from the kit's GDS. A cell that the
-# reader could not find there keeps only its LEF view or an empty outline.
-kit_cells = set()
-for path in cell_gds:
-    kit = pya.Layout()
-    kit.read(path)
-    kit_cells.update(cell.name for cell in kit.each_cell())
+# Every cell but the vias must come from a GDS. A cell that the reader
+# could not find there keeps only its LEF view or an empty outline, which
+# only the macros named as abstract may do.
+known_cells = set(abstract_cells)
+for path in cell_gds + block_gds:
+    source = pya.Layout()
+    source.read(path)
+    known_cells.update(cell.name for cell in source.each_cell())
 missing = sorted(
     layout.cell(index).name
     for index in top.called_cells()
-    if not layout.cell(index).name.startswith("VIA_") and layout.cell(index).name not in kit_cells
+    if not layout.cell(index).name.startswith("VIA_") and layout.cell(index).name not in known_cells
 )
 if missing:
-    raise RuntimeError("cells without layout in the kit's GDS: " + " ".join(missing))
+    raise RuntimeError("cells without layout in a GDS: " + " ".join(missing))
+
+# The macros without layout in the kit stay as empty cells, so that their
+# LEF shapes do not enter the stream as drawn layers.
+for name in abstract_cells:
+    cell = layout.cell(name)
+    if cell is not None:
+        cell.clear()
 
 # no time stamps, so that the same DEF always gives the same file
 save = pya.SaveLayoutOptions()

@@ -10,7 +10,15 @@ foreach vt $cell_vts {
 foreach lef $macro_lefs {
     read_lef $lef
 }
-read_def $build/place/$level.def
+
+# the placed layout, or the stage that IMAGE_STAGE names
+set stage place
+set picture $build/$level.png
+if {[info exists ::env(IMAGE_STAGE)]} {
+    set stage $::env(IMAGE_STAGE)
+    set picture $build/${level}_$stage.png
+}
+read_def $build/$stage/$level.def
 
 # cells and macros, without the power grid that would cover them
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/$level.png
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture

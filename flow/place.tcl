@@ -22,6 +22,9 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+if {$repair_timing_in_placement} {
+    repair_timing -setup -setup_margin 0 -few_cells
+}
 global_connect
 detailed_placement
 check_placement -verbose

@@ -8,14 +8,25 @@ set reports $build/route
 file mkdir $reports
 
 # global route
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+# A first pass through the back end may go on from a global route that still
+# overflows, with the detailed route cut short, to reach the later stages.
+# DIRTY_ROUTE gives the number of detailed route iterations for it. Such a
+# layout is for reading the later stages and is never signed off.
+set route_options {}
+set detail_options {}
+if {[info exists ::env(DIRTY_ROUTE)]} {
+    set route_options {-allow_congestion}
+    set detail_options [list -droute_end_iter $::env(DIRTY_ROUTE)]
+    puts "route: dirty pass, global route may overflow, $::env(DIRTY_ROUTE) detailed iterations"
+}
+global_route -congestion_report_file $reports/congestion.rpt -verbose {*}$route_options
 estimate_parasitics -global_routing
 report_scenes global_route
 
 # setup and hold on the global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin [lindex $hold_margins 1]
 with_scan_enable_free {
     repair_design
 }
@@ -26,12 +37,12 @@ estimate_parasitics -global_routing
 report_scenes repaired
 
 # detailed route
-detailed_route -output_drc $reports/drc.rpt -verbose 1
+detailed_route -output_drc $reports/drc.rpt -verbose 1 {*}$detail_options
 
 check_antennas -report_file $reports/antenna.rpt
 if {[ant::antenna_violation_count] > 0} {
     repair_antennas -jumper_only
-    detailed_route -output_drc $reports/drc.rpt -verbose 1
+    detailed_route -output_drc $reports/drc.rpt -verbose 1 {*}$detail_options
     check_antennas -report_file $reports/antenna.rpt
 }
 

@@ -29,13 +29,16 @@ proc load_stage {stage} {
 }
 
 proc load_timing {} {
-    global sdc platform dont_use signal_layers clock_layers wire_layers
+    global sdc platform dont_use hold_cells signal_layers clock_layers wire_layers
     read_sdc $sdc
     source $platform/setRC.tcl
     if {[llength $wire_layers] > 0} {
         set_wire_rc -signal -layers $wire_layers
     }
     set_dont_use $dont_use
+    if {[llength $hold_cells] > 0} {
+        unset_dont_use $hold_cells
+    }
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 

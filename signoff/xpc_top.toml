@@ -41,13 +41,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched on the placed database"
 [[timing.port]]
-name = "instr_*"
-modes = ["shift"]
-input_ns = [0.0, 0.400]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
 name = "xalarm*"
 modes = ["shift"]
 output_ns = [0.0, 0.445]

@@ -3,6 +3,7 @@ set cell_vts {RVT LVT SLVT}
 set macro_lefs {}
 set macro_libs {}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set hold_cells {}
 
 # netlist and constraints
 set netlist build/xpc_tile/synth/xpc_tile.v
@@ -24,3 +25,18 @@ set clock_layers M4-M6
 set wire_layers {}
 set place_density 0.60
 set repair_in_placement 1
+set repair_timing_in_placement 0
+
+# clock tree and port buffers
+# skew bounds of the tree
+set tree_skew {-max_skew 20}
+# SRAMs whose clock pins are joined to the register tree once it is built
+set sram_masters {}
+set input_buffer BUFx2_ASAP7_75t_R
+# whether the floorplan has buffered the inputs already
+set inputs_buffered 0
+
+# hold margins of the repairs after the tree and on the global routes
+# They leave about 10 ps at the fast corner once routed, which covers the
+# few picoseconds by which a block reads worse in flat timing.
+set hold_margins {15 10}

@@ -1,9 +1,12 @@
 # libraries
 set cell_vts {RVT LVT SLVT}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+# The delay cells, which the thin-cell rule bars, are allowed back for the
+# instruction inputs' port buffers and for hold padding elsewhere.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# the tile's views from its placed database until the routed ones exist
-set tile_views build/xpc_tile/abstract
+# the tile's final views
+set tile_views build/xpc_tile/views
 set macro_lefs [list \
     $platform/lef/fakeram7_2048x39.lef \
     $platform/lef/fakeram_256x64.lef \
@@ -41,3 +44,24 @@ set place_density 0.60
 # strips with buffers on the nets that cross the tiles, so the top is
 # repaired on its final placement alone.
 set repair_in_placement 0
+set repair_timing_in_placement 1
+
+# clock tree and port buffers
+# The tree may skew registers by up to 30 ps where that pays, which spares
+# hold padding at the instruction inputs, where the strip has no room left.
+set tree_skew {-max_skew 40 -useful_skew 30}
+# SRAMs whose clock pins are joined to the register tree once it is built
+set sram_masters {fakeram7_2048x39 fakeram_256x64}
+
+# Each instruction input takes its hold padding in its port buffer, a delay
+# cell of about 70 ps at the slow corner and 35 ps at the fast one, because
+# the south strip has no room for more cells beside the port registers.
+set input_buffer HB4xp67_ASAP7_75t_R
+# the port registers' output inverters, which drive the wires into the
+# tiles without buffers
+set port_inverter INVx1_ASAP7_75t_R
+# whether the floorplan has buffered the inputs already
+set inputs_buffered 1
+
+# hold margins of the repairs after the tree and on the global routes
+set hold_margins {10 5}

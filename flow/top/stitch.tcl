@@ -40,42 +40,64 @@ proc centre_of {box} {
 }
 
 # top flops in 32 pieces
-# The flops are ordered along a Hilbert curve over the die, so each run of
-# about 170 flops is compact, and cut into 32 runs of equal length.
+# The free flops are ordered along a Hilbert curve over the die, so each run
+# of them is compact, and cut into 32 runs of equal length. The port
+# registers, which the floorplan fixed, are cut apart in the order of their
+# pins, so that each hop runs to the next register beside it.
 set chains 32
 set order 10
 set side [expr {max([$die dx], [$die dy])}]
-set sites {}
+set free {}
+set fixed {}
 foreach site [scan_flops $block] {
     lassign $site inst x y
     set cell_x [expr {int(double($x - [$die xMin]) / $side * (1 << $order))}]
     set cell_y [expr {int(double($y - [$die yMin]) / $side * (1 << $order))}]
-    lappend sites [list $inst $x $y [hilbert_index $order $cell_x $cell_y]]
+    if {[$inst isDoNotTouch]} {
+        lappend fixed [list $inst $x $y]
+    } else {
+        lappend free [list $inst $x $y [hilbert_index $order $cell_x $cell_y]]
+    }
 }
-set sites [lsort -integer -index 3 $sites]
-set count [llength $sites]
-for {set piece 0} {$piece < $chains} {incr piece} {
-    set pieces($piece) [lrange $sites [expr {$piece * $count / $chains}] [expr {($piece + 1) * $count / $chains - 1}]]
+set free [lsort -integer -index 3 $free]
+
+# The port registers of each tile column run along the strip, then along
+# spine A, in the order of their pins.
+set middle [expr {([[[$block findInst u_tile0] getBBox] xMax] + [[[$block findInst u_tile4] getBBox] xMin]) / 2}]
+set strip_top [[[$block findInst u_tile0] getBBox] yMin]
+set fixed [lmap site $fixed {
+    lassign $site inst x y
+    list $inst $x $y [expr {2 * ($x > $middle) + ($y > $strip_top)}]
+}]
+set fixed [lsort -integer -index 3 [lsort -integer -index 1 $fixed]]
+foreach kind {free fixed} {
+    set count [llength [set $kind]]
+    for {set piece 0} {$piece < $chains} {incr piece} {
+        set ${kind}_pieces($piece) [lrange [set $kind] [expr {$piece * $count / $chains}] [expr {($piece + 1) * $count / $chains - 1}]]
+    }
 }
 
 # chain ends
 # Chain c runs from scan_in[c] through quarter c % 4 of tile c / 4, then a
-# piece of the top, to scan_out[c].
+# run of port registers and a run of free flops, to scan_out[c]. The port
+# registers come first, because they cannot drive the wire to the west edge,
+# and tile c / 4 takes the runs under its own column, in order.
 for {set chain 0} {$chain < $chains} {incr chain} {
     set tile [$block findInst "u_tile[expr {$chain / 4}]"]
     set tile_out($chain) [$tile findITerm "scan_out\[[expr {$chain % 4}]\]"]
     set port($chain) [$block findBTerm "scan_out\[$chain\]"]
-    set from($chain) [centre_of [$tile_out($chain) getBBox]]
     set to($chain) [centre_of [lindex [[lindex [$port($chain) getBPins] 0] getBoxes] 0]]
+    set fixed_run($chain) [lmap site $fixed_pieces($chain) {lindex $site 0}]
+    set from($chain) [lrange [lindex $fixed_pieces($chain) end] 1 2]
 }
 
-# Pieces go to chains by least wire, cheapest pairing first, and each piece
-# runs from its end nearer the tile.
+# Free runs go to chains by least wire, cheapest pairing first, and each run
+# starts from its end nearer the last port register.
 set costs {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     for {set piece 0} {$piece < $chains} {incr piece} {
-        set first [lrange [lindex $pieces($piece) 0] 1 2]
-        set last [lrange [lindex $pieces($piece) end] 1 2]
+        set first [lrange [lindex $free_pieces($piece) 0] 1 2]
+        set last [lrange [lindex $free_pieces($piece) end] 1 2]
         set forward [expr {[distance $from($chain) $first] + [distance $last $to($chain)]}]
         set backward [expr {[distance $from($chain) $last] + [distance $first $to($chain)]}]
         lappend costs [list $chain $piece [expr {min($forward, $backward)}] [expr {$backward < $forward}]]
@@ -88,24 +110,33 @@ foreach entry [lsort -integer -index 2 $costs] {
     }
     set taken_chain($chain) $piece
     set taken_piece($piece) $chain
-    set flops {}
-    foreach site $pieces($piece) {
-        lappend flops [lindex $site 0]
-    }
+    set flops [lmap site $free_pieces($piece) {lindex $site 0}]
     if {$reverse} {
         set flops [lreverse $flops]
     }
 
     # A chain that ended on a synchronizer's first stage would put an
     # asynchronous pin's capture on scan_out, so the last other flop of the
-    # piece moves to its end.
+    # run moves to its end.
     set index [expr {[llength $flops] - 1}]
     while {$index > 0 && [first_stage [lindex $flops $index]]} {
         incr index -1
     }
     set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
 
+    set flops [concat $fixed_run($chain) $flops]
     stitch_chain $block [output_net $block $tile_out($chain)] $flops $port($chain)
+
+    # The hop from the last port register to the free flops gets a buffer
+    # of its own, which the repairs may size and extend, since they leave
+    # the nets of the fixed registers alone.
+    set scan_input [[lindex $flops [llength $fixed_run($chain)]] findITerm SI]
+    set hop [odb::dbNet_create $block "scan_hop_$chain"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_hop_$chain"]
+    [$buffer findITerm A] connect [$scan_input getNet]
+    $scan_input disconnect
+    $scan_input connect $hop
+    [$buffer findITerm Y] connect $hop
     puts [format "scan: chain %d takes %d top flops, %.0f um of hops to its ends" \
         $chain [llength $flops] [expr {$cost / double([$block getDefUnits])}]]
 }

@@ -1,0 +1,111 @@
+Back end of the top
+===================
+
+The top was taken from placement through the clock tree to global routing
+at 888.889 ps, on the tile's final views. Every run below starts from the
+synthesized netlist of commit 4231d03 (no RTL change since). The figures
+are the flow's own reports at the slow corner (setup) and the fast corner
+(hold), functional mode unless named.
+
+Placement
+---------
+
+Setup repair was added to the top's placement, and the registers that the
+floorplan places stay as placed. The chains no longer end on a port
+register: they run from a tile quarter through a run of port registers in
+pin order, then through a run of the other top flops, to ``scan_out``. The
+placed top met setup at global placement (+111.9 ps before the strip
+changes below, then between -90 and -310 ps with the held wires, which the
+clock-tree stage repairs to a positive slack), so the placement part of the
+trial netlist is met.
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cause found
+     - fix
+   * - first tree
+     - shift hold -611 ps: the shift mode's port budgets were read before
+       its scenes existed, so they counted from an ideal clock
+     - the flow reads the shift constraints again once the scenes exist
+   * - first tree
+     - func hold -70 ps at 3,272 instruction inputs, latency 354 ps: the
+       group wrappers stood on the west edge, 300 um from the core clock pin
+     - wrappers placed by script where spine A meets the channel between the
+       tile columns
+   * - second tree
+     - a delay cell on the core clock port (inputs buffered before the
+       constraints were read)
+     - constraints read before the input buffers go in
+   * - second tree
+     - scan_in paths into the tiles of groups 1 to 3 need about 350 ps of
+       hold padding in shift (those groups have no top register, so their
+       budget counts from an ideal clock), which broke the 888.889 ps bound
+       that the other modes put on these static pins
+     - bound raised to the 2,003 ps that a shift cycle leaves after the
+       tester's 1.33 ns, with its reason in the constraints
+
+Hold at the instruction inputs
+------------------------------
+
+Every instruction input counts its hold from the register nearest the mean
+clock arrival. With a latency of about 240 ps at the fast corner, the 5%
+derates on the two clock paths cost about 24 ps, the uncertainty 8 ps and the
+register's hold time about 6 ps, so each input needs about 38 ps of delay
+before skew. Four approaches were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - approach
+     - result
+   * - hold cells from the repair, port buffers placed by the tool
+     - 3,555 hold cells on these inputs, placed up to 50 um away in spine A
+       for want of room in the strip, with port buffers a median 12 um
+       sideways from their pins. The global route overflowed (37%, then 25%
+       of the die) on the resulting sideways and over-tile wires.
+   * - a delay cell (HB4xp67, about 35 to 42 ps at the fast corner) as each
+       port buffer, placed beside its register, all fixed
+     - no wire leaves the strip, but the tree's skew among the port registers
+       (-19 to +30 ps around the mean at the fast corner) left hold -40.7 ps,
+       TNS -54 ns
+   * - leaf buffers of port registers moved one level up the tree
+     - the grandparent buffers took 59 loads each, and the port registers came
+       out later, not earlier; removed
+   * - a tree of its own for the port registers
+     - 47 ps of skew inside the strip, with the strip at 91% of its rows;
+       not taken
+   * - the tree may skew by up to 30 ps where it pays (useful skew)
+     - TNS fell from -54 to -8.7 ns at the same worst slack; taken
+
+The strip held every port's buffer, register and inverter at 91% of its
+rows, which left the tree and the repair no room. The registers of the
+row-2 lanes (800 of 3,272) now stand in spine A under their tile, with their
+input buffers at the pins. That brought the strip to 70 to 73% and the tree
+stage to setup +56.6 ps, hold +10.0 ps (fast), shift hold +10.1 ps, with
+702 hold cells.
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - overflow
+     - main cause
+   * - first
+     - 37% of the die, 87,600 gcell edges
+     - repair buffers of the wires into the tiles placed in the channels
+       beside the column, port buffers 12 um from their pins
+   * - wires into the tiles held without buffers
+     - 24%, 21,500
+     - hold cells and port buffers moved into spine A (vertical M7 over the
+       row-1 tile of column 2)
+   * - port cells fixed, row-2 registers in spine A
+     - 24%, 4,468 (0.9 tracks a crowded gcell)
+     - spine A and the log's 2 um west gap near x = 180 to 240 um
