@@ -52,3 +52,47 @@ clock skew and port registers within 10.2 ps of the mean arrival. Its lines
 are in runs/excerpts/xpc_tile_signoff.txt and its figures in
 runs/signoff.csv. The drop is for the functional workload alone, because the
 command simulates one workload; the shift workload is still to be run.
+
+Third run
+---------
+
+The flow's shift mode now reads its constraints again once the shift scenes
+exist, so that its port budgets count from the shift clock's mean arrival.
+That moved the tile's clock-tree repairs a little, and the rebuilt tile (the
+same GDS, DEF and views, byte for byte, on a second rebuild from the committed
+scripts) ran the whole command again with ``--record``:
+``SIGNOFF PASS xpc_tile: 26 passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second run (85bde2e)
+     - third run
+   * - setup slack, slow corner
+     - +28.1 ps
+     - +33.1 ps
+   * - hold slack, fast corner
+     - +9.9 ps
+     - +9.9 ps
+   * - static drop, functional workload
+     - 0.314%
+     - 0.264% (1.85 mV)
+   * - clock skew
+     - 17.6 ps
+     - 18.4 ps
+   * - port registers from the mean arrival
+     - 10.2 ps
+     - 11.6 ps
+   * - cell area
+     - 3,202.2 um\ :sup:`2`
+     - 3,211.2 um\ :sup:`2`
+   * - power on the workload
+     - 5.01 mW
+     - 5.02 mW
+
+The bench now has twelve runs, the shift workload among them. Its power and
+drop on the tile, from ``signoff run signoff/xpc_tile.shift_power.toml --only
+power,ir``, are 6.32 mW and 0.113% (VSS), below the functional 0.264%,
+because the clock leaf buffers that set the worst drop run 3.75 times slower
+in shift.
