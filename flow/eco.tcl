@@ -7,10 +7,10 @@ load_shift_mode
 set reports $build/eco
 file mkdir $reports
 
-# the detailed route of a dirty first pass, as in flow/route.tcl
-set detail_options {}
+# A dirty pass has no parasitics and takes no repair.
 if {[info exists ::env(DIRTY_ROUTE)]} {
-    set detail_options [list -droute_end_iter $::env(DIRTY_ROUTE)]
+    save_stage eco
+    exit
 }
 
 read_spef $build/route/$level.spef
@@ -33,7 +33,7 @@ if {$setup_missed || $hold_missed} {
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
-    detailed_route -output_drc $reports/drc.rpt -verbose 1 {*}$detail_options
+    detailed_route -output_drc $reports/drc.rpt -verbose 1
 }
 
 save_stage eco

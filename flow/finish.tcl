@@ -24,7 +24,10 @@ check_placement -verbose
 save_stage final
 write_verilog -remove_cells $fillers $build/final/$level.v
 
-# parasitics of every corner
+# parasitics of every corner, which a dirty pass cannot have
+if {[info exists ::env(DIRTY_ROUTE)]} {
+    exit
+}
 extract_timing $build/final/${level}_slow.spef
 foreach corner {typical fast} {
     file copy -force $build/final/${level}_slow.spef $build/final/${level}_$corner.spef

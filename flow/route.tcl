@@ -49,6 +49,11 @@ if {[ant::antenna_violation_count] > 0} {
 # The router's patches are lost to extraction, so the database is saved first.
 save_stage route
 
+# Extraction refuses a layout with shorts, so a dirty pass ends here.
+if {[info exists ::env(DIRTY_ROUTE)]} {
+    exit
+}
+
 # timing with extracted parasitics
 extract_timing $build/route/$level.spef
 report_scenes route

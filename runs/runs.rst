@@ -98,3 +98,43 @@ um\ :sup:`2`. A dash means that the run did not measure the figure.
      - -
      - -
      - 2,923 (top's own cells)
+   * - top placement with repair (runs/xpc_top_backend.rst)
+     - 90d4697
+     - top
+     - global placement
+     - -317.8 (estimate, unbuffered wires into the tiles)
+     - -2,726
+     - -
+     - -
+     - -
+     - -
+   * - top clock tree (runs/xpc_top_backend.rst)
+     - 90d4697
+     - top
+     - clock tree
+     - +56.6
+     - 0
+     - +10.0 (shift +10.1)
+     - -
+     - -
+     - 4,428 (top's own cells)
+   * - top global route (runs/xpc_top_backend.rst)
+     - 90d4697
+     - top
+     - global route, failed
+     - -58.4 (before repair)
+     - -256
+     - -14.4 (before repair)
+     - 4,468 gcell edges
+     - -
+     - -
+   * - tile sign-off, third run, SIGNOFF PASS (runs/xpc_tile_signoff.rst)
+     - 90d4697
+     - tile
+     - sign-off
+     - +33.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 3,211.2

@@ -96,16 +96,57 @@ Global route
    :header-rows: 1
 
    * - run
-     - overflow
-     - main cause
+     - gcell edges short
+     - main cause, or result
    * - first
-     - 37% of the die, 87,600 gcell edges
+     - 87,600 (37% of the die over capacity)
      - repair buffers of the wires into the tiles placed in the channels
-       beside the column, port buffers 12 um from their pins
+       beside the column, port buffers a median 12 um from their pins
    * - wires into the tiles held without buffers
-     - 24%, 21,500
-     - hold cells and port buffers moved into spine A (vertical M7 over the
-       row-1 tile of column 2)
+     - 21,500 (24%)
+     - hold cells and port buffers moved into spine A, so M7 over the row-1
+       tile of column 2 overflowed
    * - port cells fixed, row-2 registers in spine A
-     - 24%, 4,468 (0.9 tracks a crowded gcell)
-     - spine A and the log's 2 um west gap near x = 180 to 240 um
+     - 4,468 (0.9 tracks a crowded gcell)
+     - spine A and the log's 2 um west gap, x = 180 to 260 um
+   * - 150 rounds of the global router in place of its early end
+     - 3,387
+     - the same places
+   * - placement density 0.85 in place of 0.60
+     - 4,124
+     - no change
+   * - spine register and its three copies placed by script in the channel
+       west of the tiles, as the plan has it
+     - 28,315
+     - worse: each 128-bit bus then runs the whole south strip and spines
+       from the west end; taken out again
+
+The counts of nets that cross spine A show why (commit 90d4697, placed top):
+188 nets cross x = 120 um, 257 cross x = 200 um and 285 cross x = 230 um,
+against about 186 tracks on M4 and M6 in a 5.13 um spine and an M2 that the
+cells' pins use. Most are repair-buffer chains of the broadcast buses and of
+the log's wires. The log's 150-odd pins face a 2 um gap beside the row-1
+tile. A further layout change needs a wider spine or another place for the
+log, and both change the plan, so the top stays unrouted in this pass and
+the item stands in signoff/pending.
+
+Own checks at the clock-tree stage
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-scan-top`` (placed netlist with the final tile)
+     - PASS, 32 chains of 1,122 to 1,125 flops, every bit intact over 1,381
+       shifts, two capture pulses in every group and none on the host clock
+   * - ``make check-bist-top``
+     - PASS, March C- on all five SRAMs in 20,478 core cycles, clear done
+       2,041 cycles later
+   * - ``make check-chains-top``
+     - PASS, 0.27% between the longest and the shortest chain
+   * - ``make check-cells-top``
+     - PASS, SLVT 1.1% of 183,299 cells, hold buffers 4.49% of 30,226 um\ :sup:`2`
+   * - ``make check-floorplan-top``
+     - PASS, every floorplan and scan target

@@ -12,42 +12,51 @@ BIST covers all five SRAMs.
 ![placed top](runs/xpc_top_placed.png)
 
 The design is **not signed off**. The figures below come from commit
-85bde2e and earlier and the runs named in runs/runs.rst.
+90d4697 (layout) and 5afbe32 (testbench), and from the runs named in
+runs/runs.rst. RTL freeze is declared at commit 4231d03 (below).
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, every mode, SS with 5% OCV, 888.9 ps | >= 0 | tile +28.1 ps; top -263.5 ps at global placement | tile sign-off (85bde2e); top placement (4231d03) |
-| hold, every mode, SS and FF | >= 0 | tile +9.9 ps (FF); top not yet timed | tile sign-off (85bde2e) |
-| static IR drop at 1.25x the heavier workload | 3% (1.2% per level at the simulated load) | tile 0.31% at the functional workload (shift workload not run); top not run | tile sign-off (85bde2e) |
-| hold buffers | < 8% of cell area | tile 4.24% | tile back end (2d5ae57) |
-| SLVT cells | <= 28% | tile 1.0%; top with tiles 1.8% (placed) | make check-cells-tile, check-cells-top |
-| tile utilization | 52% | 52.0% at floorplan, 54.0% placed | runs/floorplan.rst |
-| top channels | <= 12 um | at most 11.89 um (floorplan) | make check-floorplan-top |
-| scan chains | 32, balanced within 5% | 32 chains of 1,076 to 1,078 flops (0.19%) | make check-chains-top (placed top) |
+| setup, every mode, SS with 5% OCV, 888.9 ps | >= 0 | tile +33.1 ps; top +56.6 ps at the clock tree, not routed | tile sign-off, third run; top clock tree (runs/xpc_top_backend.rst) |
+| hold, every mode, SS and FF | >= 0 | tile +9.9 ps (FF); top +10.0 ps (FF), +10.1 ps in shift, at the clock tree | same |
+| static IR drop at 1.25x the heavier workload | 3% (1.2% per level at the simulated load) | tile 0.264% functional, 0.113% shift; top not run | tile sign-off, third run, and its shift power run |
+| hold buffers | < 8% of cell area | 4.49% of the top with its tiles (clock tree) | make check-cells-top |
+| SLVT cells | <= 28% | 1.1% of the top with its tiles | make check-cells-top |
+| tile utilization | 52% | 52.0% at floorplan, 60.6% of the core after routing | runs/floorplan.rst, tile sign-off |
+| top channels | <= 12 um | at most 11.89 um | make check-floorplan-top |
+| scan chains | 32, balanced within 5% | 32 chains of 1,122 to 1,125 flops (0.27%) | make check-chains-top, check-scan-top |
 | evaluations per cycle | 64 | 64 | bench test=workload |
 | events absorbed per cycle | 2 | 2.00 | bench test=saturation |
-| placed cells | about 223,000 | 173,576 at the first top placement (tiles 19,015 each after routing) | make check-cells-top |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | sign-off mutants (39e43c6) |
-| RTL coverage | 90% lines and branches | 100% and 100% | sign-off coverage (39e43c6) |
+| placed cells | about 223,000 | 183,299 with the tiles (clock tree of the top) | make check-cells-top |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | sign-off mutants (5afbe32) |
+| RTL coverage | 90% lines and branches | 99.7% and 99.6% | sign-off coverage (5afbe32) |
 
 ## Status
 
-Closed: the RTL of both levels (no RTL freeze yet), the reference model and
-the self-checking testbench (eleven runs, all passing), mutants and coverage,
-synthesis of both levels with equivalence proofs, the floorplan of both
-levels, and the tile from placement to GDS and views. The tile gives
-SIGNOFF PASS at its own level (commit 85bde2e, runs/xpc_tile_signoff.rst).
-The top is not signed off, so the design as a whole is not.
+Closed: the RTL of both levels, the reference model and the self-checking
+testbench (twelve runs, the shift workload among them, all passing), mutants
+and coverage, synthesis of both levels with equivalence proofs, the floorplan
+of both levels, and the tile from placement to GDS and views. The tile gives
+SIGNOFF PASS at its own level (runs/xpc_tile_signoff.rst), and its layout
+rebuilds from the committed scripts byte for byte. The top is placed and its
+clock tree meets setup and hold in both modes. The own checks pass on the
+top at that stage: scan shift through all 32 chains with two capture pulses,
+BIST on the netlist, chain balance, cell shares and the floorplan targets.
 
-Open: the top misses setup by 263.5 ps at global placement (TNS -1.8 ns), at the
-scan-chain ends on locked port registers and the cycle rebuild (runs/xpc_top_placement.rst).
-The top has no clock tree, routing or GDS yet, so every layout check of the
-top and the flat timing, the shift-workload IR and the netlist BIST simulation
-are open. signoff/pending lists each open item with its figure. The testbench
-does not toggle the shift clocks, and the evaluation-counter mutant that
-needs 2^24 bundles survives.
+Open: the top's global route overflows by about 4,100 gcell edges (0.9 tracks
+a crowded gcell), worst in spine A and beside the log's 2 um west gap, so the
+top is not routed (runs/xpc_top_backend.rst, review case F3). Every layout
+check of the top, the flat timing, the top's drop for both workloads, and the
+BIST and scan runs on a routed netlist wait on it. signoff/pending lists each
+open item with its figure. The evaluation-counter mutant that needs 2^24
+bundles survives.
+
+RTL freeze: the runs of the back end call for no RTL change, so the RTL is
+frozen at commit 4231d03, with the die outline of 380.70 x 190.35 um
+(72,466 um^2) at 52% tile utilization. A later RTL change needs a reason from
+a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -59,7 +68,7 @@ needs 2^24 bundles survives.
 | constraints/ | SDC by level and mode |
 | flow/ | one layout script per stage, settings by stage, flow/flow.mk |
 | tools/ | synthesis script, the tools' command lines and their versions (tools/README.rst) |
-| scripts/ | the project's own checks: scan shift, four-state, cell shares, chains, floorplan |
+| scripts/ | the project's own checks: scan shift, BIST on the netlist, flat timing, four-state, cell shares, chains, floorplan |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | runs/ | run table, run records, pictures and report excerpts |
 | tests/cases/ | bad inputs that each own check must reject |
@@ -74,8 +83,9 @@ verdict. `build/` may be a link to a cache folder.
     make synth            # both levels
     make place-tile       # tile through global placement
     make place-top        # top through global placement
+    make cts-top          # top through the clock tree
     make checks           # own checks on the latest stages
-    make signoff          # every level to GDS, then the sign-off command
+    make signoff          # every level to GDS, then the sign-off command and the own checks
 
 The test command, which `.ci/run` runs, is
 
