@@ -99,12 +99,13 @@ $(eval $(call flow_stage,xpc_top,final,flow/finish.tcl,$(TOP_TIMING),$(TOP_BUILD
 
 # The tiles come from the tile's GDS. The SRAMs have no layout in the kit
 # and keep their abstract.
-$(TOP_BUILD)/final/gds.sha: FORCE $(TOP_BUILD)/final/xpc_top.odb $(TILE_BUILD)/final/xpc_tile.gds
-	$(call stamp,flow/gds.py $(TOP_BUILD)/final/xpc_top.def $(TILE_BUILD)/final/xpc_tile.gds,gds)
+$(TOP_BUILD)/final/gds.sha: FORCE $(TOP_BUILD)/final/xpc_top.odb $(TILE_BUILD)/final/xpc_tile.gds $(TILE_VIEWS)
+	$(call stamp,flow/gds.py $(TOP_BUILD)/final/xpc_top.def $(TILE_BUILD)/final/xpc_tile.gds $(TILE_BUILD)/views/xpc_tile.lef,gds)
 
 $(TOP_BUILD)/final/xpc_top.gds: $(TOP_BUILD)/final/gds.sha
 	klayout -zz -rd def_file=$(TOP_BUILD)/final/xpc_top.def -rd gds_file=$@ \
 		-rd block_gds=$(TILE_BUILD)/final/xpc_tile.gds -rd abstract_cells="fakeram7_2048x39 fakeram_256x64" \
+		-rd macro_lefs="$(TILE_BUILD)/views/xpc_tile.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef" \
 		-r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; false; }
 
 $(TOP_BUILD)/xpc_top.png: $(TOP_BUILD)/place/xpc_top.odb flow/image.tcl

@@ -13,7 +13,7 @@ config = options.lefdef_config
 # is named here by its full path to keep the vias.
 config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + [
     os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in vts
-]
+] + [os.path.abspath(path) for path in globals().get("macro_lefs", "").split()]
 
 # cells from the kit's GDS and hardened blocks from their own, kept as
 # instances
