@@ -21,11 +21,18 @@ cell_gds = [os.path.join(platform, "gds", "asap7sc7p5t_28_%s_220121a.gds" % vt) 
 block_gds = globals().get("block_gds", "").split()
 abstract_cells = set(globals().get("abstract_cells", "").split())
 config.macro_resolution_mode = 0
-config.macro_layout_files = cell_gds + block_gds
+config.macro_layout_files = cell_gds
 
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
+
+# The reader leaves a hardened block's cell empty, so each block's own GDS
+# is read over it. Its copies of the kit's cells replace the equal ones.
+for path in block_gds:
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+    layout.read(path, block_options)
 
 # Every cell but the vias must come from a GDS. A cell that the reader
 # could not find there keeps only its LEF view or an empty outline, which

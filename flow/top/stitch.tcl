@@ -131,8 +131,8 @@ foreach entry [lsort -integer -index 2 $costs] {
     # of its own, which the repairs may size and extend, since they leave
     # the nets of the fixed registers alone.
     set scan_input [[lindex $flops [llength $fixed_run($chain)]] findITerm SI]
-    set hop [odb::dbNet_create $block "scan_hop_$chain"]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_hop_$chain"]
+    set hop [odb::dbNet_create $block "scan_hop_net_$chain"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_hop_buffer_$chain"]
     [$buffer findITerm A] connect [$scan_input getNet]
     $scan_input disconnect
     $scan_input connect $hop
