@@ -31,11 +31,10 @@ set_output_delay {*}$outside -max 1330 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # functional pins
-# The instruction pins reach only the D pins of the port registers, which
-# scan_en deselects in shift, so no path from them is timed in this mode.
-set_false_path -from [get_ports instr_*]
-# The tester drives the rest on the top's shift clock, so the at-speed budgets
-# are kept and the shift period leaves them loose.
+# The tester drives them on the top's shift clock. They reach only D pins here,
+# so the at-speed budgets are kept and the shift period leaves them loose.
+set_input_delay {*}$outside -max 400 [get_ports instr_*]
+set_input_delay {*}$outside -min 0 [get_ports instr_*]
 set_output_delay {*}$outside -max 445 [get_ports xalarm*]
 set_output_delay {*}$outside -min 0 [get_ports xalarm*]
 set_input_delay {*}$outside -max 1000 [get_ports ahb_* -filter "direction == input"]
@@ -46,9 +45,12 @@ set_output_delay {*}$outside -min 0 [get_ports ahb_* -filter "direction == outpu
 # paths between groups
 # The chains run from the tiles into the top and never back, so a path from
 # the top into a tile of another group ends at a D pin, which scan_en
-# deselects in shift.
-set_false_path -from [get_clocks scan_clk0] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
+# deselects in shift. Such paths carry no shift data and are bounded by one
+# shift period.
+set_max_delay 3333.34 -ignore_clock_latency -from [get_clocks scan_clk0] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
+# The D pins take no data in shift, so no hold relation exists.
+set_false_path -hold -from [get_clocks scan_clk0] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
 # From a tile of another group into the top only the scan_out pins carry
-# shift data. The tile's functional outputs end at D pins, which scan_en
-# deselects in shift.
-set_false_path -from [get_clocks {scan_clk1 scan_clk2 scan_clk3}] -through [get_pins u_tile*/out_*] -to [get_clocks scan_clk0]
+# shift data. The tile's functional outputs end at D pins of the top's scan
+# flops, whose checks the kit conditions on SE low, so the timer times none of
+# them in shift and they need no exception.
