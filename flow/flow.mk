@@ -89,6 +89,9 @@ $(eval $(call flow_stage,xpc_top,scan,flow/scan.tcl,$(TOP_SOURCES),$(TOP_BUILD)/
 $(eval $(call flow_stage,xpc_top,registers,flow/top/registers.tcl,$(TOP_SOURCES) $(wildcard constraints/xpc_top.*.sdc) /opt/signoff/sdc.tcl,$(TOP_BUILD)/scan/xpc_top.odb))
 $(eval $(call flow_stage,xpc_top,place,flow/place.tcl,$(TOP_SOURCES) flow/stitch.tcl flow/top/stitch.tcl $(TOP_TIMING),$(TOP_BUILD)/registers/xpc_top.odb))
 
+# Every stage of the top reads the tile's views, so they are built first.
+$(foreach stage,floorplan pins grid scan registers place cts route eco final,$(TOP_BUILD)/$(stage)/inputs.sha): $(TILE_VIEWS)
+
 # top back end
 FLOW_TARGETS += gds-top
 
