@@ -78,7 +78,8 @@ load_shift_mode
 # The nets into and out of clock gates that the floorplan held carry only
 # the shift clocks, which the functional mode holds at 0, so the tree leaves
 # them unbuffered. They are buffered as clock nets with the shift mode in
-# force.
+# force, every 60 um, since at the default length a 240-um net kept a slew
+# of 490 ps.
 set held_nets {}
 foreach net [$block getNets] {
     if {![$net isDoNotTouch]} {
@@ -96,7 +97,7 @@ if {[llength $held_nets] > 0} {
     puts "cts: shift clock nets [join $held_nets {, }]"
     set_mode shift
     estimate_parasitics -placement
-    repair_clock_nets
+    repair_clock_nets -max_wire_length 60
     set_mode func
     detailed_placement
 }

@@ -57,9 +57,11 @@ set sram_masters {fakeram7_2048x39 fakeram_256x64}
 # cell of about 70 ps at the slow corner and 35 ps at the fast one, because
 # the south strip has no room for more cells beside the port registers.
 set input_buffer HB4xp67_ASAP7_75t_R
-# the port registers' output inverters, which drive the wires into the
-# tiles without buffers
-set port_inverter INVx1_ASAP7_75t_R
+# the port registers' output inverters by tile row, which drive the wires
+# into the tiles without buffers. The wires of rows 3 and 4 run about 140 um
+# of M7, on which the smallest inverter gave 0.79 ns of slew at the slow
+# corner against the 0.32 ns limit.
+set port_inverters {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx4_ASAP7_75t_R INVx4_ASAP7_75t_R}
 # whether the floorplan has buffered the inputs already
 set inputs_buffered 1
 

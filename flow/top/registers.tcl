@@ -194,9 +194,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each inverter drives its wire into a tile alone, over up to 140 um of M7.
+# Each inverter drives its wire into a tile alone, over up to 140 um of M7,
+# so its size follows its tile's row.
 foreach register [array names port_register] {
-    [output_inverter $port_register($register)] swapMaster [[ord::get_db] findMaster $port_inverter]
+    set inverter [output_inverter $port_register($register)]
+    set size [lindex $port_inverters 0]
+    foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {
+        if {[regexp {^u_tile([0-7])$} [[$iterm getInst] getName] -> tile]} {
+            set size [lindex $port_inverters [expr {$tile % 4}]]
+        }
+    }
+    $inverter swapMaster [[ord::get_db] findMaster $size]
 }
 
 # port registers above their pins
