@@ -293,10 +293,13 @@ for {set offset 0} {$offset <= $middle} {incr offset} {
 # The shift clocks reach the wrappers over the die from the west edge. The
 # functional mode holds them at 0, so the repairs before the tree would size
 # them as data nets, and they are left alone until the tree is built.
+# The host's wrapper stands there too, so that in shift the host registers
+# take scan_clk0 as late as the rest of the top (on the west edge they took it
+# 340 ps early).
 set wrapper_cells {}
-foreach group {0 1 2 3} {
-    set func_gate [$block findInst "u_clock_group$group.u_func_gate.u_icg"]
-    set scan_gate [$block findInst "u_clock_group$group.u_scan_gate.u_icg"]
+foreach wrapper {u_clock_group0 u_clock_group1 u_clock_group2 u_clock_group3 u_clock_fabric} {
+    set func_gate [$block findInst "$wrapper.u_func_gate.u_icg"]
+    set scan_gate [$block findInst "$wrapper.u_scan_gate.u_icg"]
     set cells [list $func_gate $scan_gate]
     foreach iterm [[[$func_gate findITerm GCLK] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
