@@ -138,3 +138,23 @@ um\ :sup:`2`. A dash means that the run did not measure the figure.
      - 0
      - 0
      - 3,211.2
+   * - top, first full sign-off run on a dirty route (runs/xpc_top_backend.rst)
+     - b1705ed
+     - top
+     - sign-off, not routed clean
+     - -98.5
+     - -930
+     - met in every mode
+     - 51,742 markers
+     - 406 shorts
+     - -
+   * - top clock tree after the sign-off fixes (runs/xpc_top_backend.rst)
+     - c64ca9c
+     - top
+     - clock tree
+     - +13.2
+     - 0
+     - +1.0 (every mode)
+     - 6,037 gcell edges at global route
+     - -
+     - 4,785 (top's own cells)

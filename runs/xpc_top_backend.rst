@@ -150,3 +150,63 @@ Own checks at the clock-tree stage
      - PASS, SLVT 1.1% of 183,299 cells, hold buffers 4.49% of 30,226 um\ :sup:`2`
    * - ``make check-floorplan-top``
      - PASS, every floorplan and scan target
+
+First full run of the top
+-------------------------
+
+To read the later stages, the top was taken on past the overflowing global
+route with ``DIRTY_ROUTE=10`` (ten detailed-route iterations, ending with
+51,742 markers), through the ECO and final stages without extraction, and to
+a GDS with the tiles merged (layout of commit b1705ed). ``signoff run
+signoff/xpc_top.toml -j 4`` then judged it in every mode. Its lines are in
+runs/excerpts/xpc_top_signoff.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on the dirty layout
+   * - design, bench, coverage, size, sdc
+     - pass
+   * - gatesim
+     - pass: every bench run on the final netlist, from random and all-ones
+       starts
+   * - equiv, rtl
+     - pass (only their old pending rows failed)
+   * - placement, grid, macros, antenna, corners, power, ir
+     - pass (only their old pending rows failed). The static drop over the
+       48 VDD and 46 VSS pin shapes on M9 is 6.1 mV on VDD and 6.5 mV on VSS
+       (0.88% and 0.92% of 0.7 V, within the top's 1.2%), read from
+       ir/VDD.voltage.csv and ir/VSS.voltage.csv of the run.
+   * - slack
+     - 69 of 72 items. Hold met in every mode and corner. Setup -98.5 ps on a
+       scan hop from the host into the core side, padded for the host
+       registers' shift skew, and -31.4 ps at one instruction input in
+       capture.
+   * - clocks
+     - 19 of 26: clock slew up to 93.8 ps at typical (limit 60) on 37
+       registers, and the host registers 340 ps before the mean of
+       ``scan_clk0`` in shift (limit 167 ps)
+   * - electrical
+     - 1 of 25: 3,448 pins over the slew limit at the slow corner, worst
+       0.79 ns at row-4 tile inputs driven by the smallest inverter
+   * - structure
+     - 29 AHB inputs that the slave does not read, since listed with their
+       reason
+   * - crossings
+     - the handshake, its held data, the resets and scan_in were unlisted,
+       since listed with their schemes
+   * - constrained, exceptions
+     - the shift mode lacked budgets on the instruction pins and bounds
+       between the groups, since mended (the early run on the placed top
+       passes)
+   * - lvs, routing, parasitics
+     - the dirty route's 406 shorts, one open net and its markers
+
+Fixes that followed (commits ec642e8 and c64ca9c): INVx4 for the wires into
+tile rows 3 and 4, a buffer every 60 um on the shift clock nets, and the
+host's clock wrapper beside the others. With the shift budgets back on the
+instruction pins, the tree stage meets setup (+13.2 ps) and hold (+1.0 ps)
+in every mode with 3,515 hold cells, and its electrical report is clean. The
+extra hold cells in the strip raise the global-route overflow to 6,037
+gcell edges.
