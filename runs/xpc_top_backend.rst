@@ -158,8 +158,10 @@ To read the later stages, the top was taken on past the overflowing global
 route with ``DIRTY_ROUTE=10`` (ten detailed-route iterations, ending with
 51,742 markers), through the ECO and final stages without extraction, and to
 a GDS with the tiles merged (layout of commit b1705ed). ``signoff run
-signoff/xpc_top.toml -j 4`` then judged it in every mode. Its lines are in
-runs/excerpts/xpc_top_signoff.txt.
+signoff/xpc_top.toml -j 4`` then judged it in every mode in 55 minutes and
+ended ``SIGNOFF FAIL``. Its lines are in runs/excerpts/xpc_top_signoff.txt.
+Power on the functional workload is 92.8 mW, 73.5 mW of it in the tiles and
+SRAMs. The tiles count 140,756 logic cells with the top's 18,364.
 
 .. list-table::
    :header-rows: 1
@@ -200,8 +202,11 @@ runs/excerpts/xpc_top_signoff.txt.
      - the shift mode lacked budgets on the instruction pins and bounds
        between the groups, since mended (the early run on the placed top
        passes)
-   * - lvs, routing, parasitics
-     - the dirty route's 406 shorts, one open net and its markers
+   * - lvs, routing, parasitics, drc
+     - the dirty route's 406 shorts, one open net and its markers; DRC 3 of
+       12 items, spacing rules of the dirty route on M2 to M7 and V4 to V6
+   * - mutants, levels, goals
+     - pass
 
 Fixes that followed (commits ec642e8 and c64ca9c): INVx4 for the wires into
 tile rows 3 and 4, a buffer every 60 um on the shift clock nets, and the
@@ -210,3 +215,15 @@ instruction pins, the tree stage meets setup (+13.2 ps) and hold (+1.0 ps)
 in every mode with 3,515 hold cells, and its electrical report is clean. The
 extra hold cells in the strip raise the global-route overflow to 6,037
 gcell edges.
+
+On the final netlists of that pass (top of b1705ed, tile as signed off),
+``make check-scan-top`` and ``make check-bist-top`` pass: 32 chains of 1,122
+to 1,125 flops intact over 1,381 shifts with two capture pulses in every
+group, and March C- on all five SRAMs in 20,478 core cycles. ``make
+check-flat-timing FLAT_TOP_SPEF=`` could run only as an estimate, without
+the top's parasitics. Paths across the tile boundary meet setup (+62.4 ps at
+worst, shift slow) and hold (+11.3 ps at worst, fast) in every mode and
+corner. The top's own paths fail in seven of the eight sessions without their
+parasitics (hold -14.0 ps at the fast corner, setup -68.8 ps functional and
+-1,768 ps in capture with 49 unconstrained endpoints), which a clean route
+must settle.
