@@ -227,3 +227,10 @@ corner. The top's own paths fail in seven of the eight sessions without their
 parasitics (hold -14.0 ps at the fast corner, setup -68.8 ps functional and
 -1,768 ps in capture with 49 unconstrained endpoints), which a clean route
 must settle.
+
+The shift workload's power and drop of the top ran on the same layout with
+``signoff run signoff/xpc_top.shift_power.toml --only power,ir``. The first
+try counted each tile by its Liberty view alone and read 0.367%. With each
+tile at the 6.3145 mW of its own shift run, the top draws 76.6 mW and drops
+7.05 mV (1.007%), within its 1.2% share and above its functional 0.92%, so
+shift is the heavier workload at the top.

@@ -23,7 +23,7 @@ and later for the testbench. RTL freeze is declared at commit 4231d03
 |---|---|---|---|
 | setup, every mode, SS with 5% OCV, 888.9 ps | >= 0 | tile +33.1 ps; top +13.2 ps at the clock tree, -98.5 ps on the dirty route | tile sign-off, third run; top clock tree (c64ca9c); top first full run (b1705ed) |
 | hold, every mode, SS and FF | >= 0 | tile +9.9 ps (FF); top met in every mode on the dirty route, +1.0 ps at the clock tree | same |
-| static IR drop at 1.25x the heavier workload | 3% (1.2% per level at the simulated load) | tile 0.264% functional, 0.113% shift; top 0.92% (VSS) and 0.88% (VDD) functional on the dirty route, shift not run | tile sign-off, third run, and its shift power run; top first full run |
+| static IR drop at 1.25x the heavier workload | 3% (1.2% per level at the simulated load) | tile 0.264% functional, 0.114% shift; top 0.92% functional and 1.007% shift on the dirty route | tile sign-off, third run; shift power runs of both levels (signoff/*.shift_power.toml); top first full run |
 | hold buffers | < 8% of cell area | 4.49% of the top with its tiles | make check-cells-top (clock tree of 90d4697) |
 | SLVT cells | <= 28% | 1.1% of the top with its tiles | make check-cells-top |
 | tile utilization | 52% | 52.0% at floorplan, 60.6% of the core after routing | runs/floorplan.rst, tile sign-off |
@@ -52,8 +52,9 @@ Open: the top's global route overflows (6,037 gcell edges on the current
 flow, worst in spine A and beside the log's 2 um gap), so the top is not
 routed clean (runs/xpc_top_backend.rst, review case F3). A dirty first pass
 took it to GDS and through the sign-off command in every mode; what that run
-left open, and the flat timing, the top's shift-workload drop and the netlist
-runs on a routed top, stand in signoff/pending with their figures. The
+left open, and the flat timing with the top's parasitics, stand in
+signoff/pending with their figures. The scan shift and BIST runs pass on the
+final netlists of that pass. The
 evaluation-counter mutant that needs 2^24 bundles survives.
 
 RTL freeze: the runs of the back end call for no RTL change, so the RTL is
