@@ -54,8 +54,8 @@ routed clean (runs/xpc_top_backend.rst, review case F3). A dirty first pass
 took it to GDS and through the sign-off command in every mode; what that run
 left open, and the flat timing with the top's parasitics, stand in
 signoff/pending with their figures. The scan shift and BIST runs pass on the
-final netlists of that pass. The
-evaluation-counter mutant that needs 2^24 bundles survives.
+final netlists of that pass. The evaluation-counter mutant that needs 2^24
+bundles survives.
 
 RTL freeze: the runs of the back end call for no RTL change, so the RTL is
 frozen at commit 4231d03, with the die outline of 380.70 x 190.35 um
