@@ -79,7 +79,8 @@ load_shift_mode
 # the shift clocks, which the functional mode holds at 0, so the tree leaves
 # them unbuffered. They are buffered as clock nets with the shift mode in
 # force, every 60 um, since at the default length a 240-um net kept a slew
-# of 490 ps.
+# of 490 ps. The repair would buffer every long clock net, so the tree's own
+# nets are held meanwhile, or their new buffers would skew the balanced tree.
 set held_nets {}
 foreach net [$block getNets] {
     if {![$net isDoNotTouch]} {
@@ -95,10 +96,20 @@ foreach net [$block getNets] {
 }
 if {[llength $held_nets] > 0} {
     puts "cts: shift clock nets [join $held_nets {, }]"
+    set tree_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch] && [$net getName] ni $held_nets} {
+            $net setDoNotTouch 1
+            lappend tree_nets $net
+        }
+    }
     set_mode shift
     estimate_parasitics -placement
     repair_clock_nets -max_wire_length 60
     set_mode func
+    foreach net $tree_nets {
+        $net setDoNotTouch 0
+    }
     detailed_placement
 }
 estimate_parasitics -placement
