@@ -7,6 +7,9 @@ A second reading of the plan against the requirements added cases S1 to S5.
 The floorplan changes of the top's back end (port cells side by side, row-2
 port registers in spine A, clock wrappers at the middle, unbuffered wires
 into the tiles, chain order) were reviewed in the same way and added F1 to F3.
+The change of the broadcast spine to one set of registers for each tile
+column, which the global route of the top called for (B1), was reviewed in
+the same way and added B2 to B5.
 The table keeps each case, its severity, the fix, and the test or run that
 covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
 
@@ -193,3 +196,46 @@ covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
        (0.9 tracks a crowded gcell), worst in spine A and beside the log.
      - global route of the top (runs/xpc_top_backend.rst); listed in
        signoff/pending
+   * - B1
+     - Each broadcast distribution register drives the tiles of both columns,
+       so every channel carries all 128 bits across the middle of the die.
+       In the route guides of the placed top they took 98 of about 186
+       horizontal tracks in spine A at x = 200 to 245 um, 113 of about 300 in
+       the south strip and 103 in spine B.
+     - serious (measured)
+     - The spine register and the distribution registers are kept once for
+       each tile column, placed by script beside the tile pins. A result
+       crosses the middle once, in the channel of its own row: 32 bits in the
+       south strip, 32 in spine A, 64 in spine B. No port cycle moves; 1,024
+       broadcast registers in place of 512.
+     - global route of the top (runs/xpc_top_backend.rst); every bench run;
+       equivalence of the top
+   * - B2
+     - Row 1 of column 1 stands 9.5 um east of the rows above it, so the
+       row-1 crossing is 146 um and the column-1 bits step 9.5 um sideways in
+       a channel. About 10 more tracks in the south strip over column 1.
+     - minor
+     - Counted in the plan (214 of about 300 tracks by hand). The south strip
+       has the most room left at global route.
+     - global route of the top
+   * - B3
+     - A spine register bit drives three copies in its column over up to
+       438 um of wire and 80 fF. From the flop alone the slew is about 1.3 ns.
+     - minor
+     - The repairs buffer these nets like any other (about 240 ps with a
+       driver and a repeater, against about 780 ps of budget).
+     - setup and electrical reports of the tree stage; sign-off electrical
+   * - B4
+     - The scan section gave at least 2.5 ns of setup between groups. From a
+       group-3 tile into the top only 833 ps remain.
+     - minor
+     - Text corrected to (4 - g) x 833 ps. The shift constraints time these
+       paths as they are.
+     - sign-off slack in shift mode
+   * - B5
+     - The interface gave ``scan_out`` the clock of its tile's group, but a
+       top register on ``scan_clk0`` launches it.
+     - minor
+     - Interface corrected. The shift constraints already time ``scan_out``
+       on ``scan_clk0``.
+     - sign-off constrained and slack items in shift mode

@@ -78,10 +78,15 @@ Top-level ports
      - in
      - static in each mode
      - shift enable
-   * - ``scan_in[31:0]``, ``scan_out[31:0]``
-     - in, out
+   * - ``scan_in[31:0]``
+     - in
      - group clock
-     - scan chain ends; chain *c* runs in the group of tile *c* / 4
+     - scan chain inputs; chain *c* starts in tile *c* / 4, on that tile's
+       group clock
+   * - ``scan_out[31:0]``
+     - out
+     - ``scan_clk0``
+     - scan chain outputs, launched by a top register
 
 There is no backpressure on the instruction port: a valid bundle is taken in
 every cycle, including back-to-back.

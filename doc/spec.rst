@@ -52,8 +52,8 @@ Structure
      - the 3,200-bit bundle, valid and step (stage P), and the 64 X-alarm
        output registers, in the south strip
    * - broadcast spine
-     - spine register in the bank-to-tile channel, then distribution registers
-       in the south strip (row 1), spine A (row 2) and spine B (rows 3 and 4)
+     - spine register and distribution registers for row 1, row 2 and rows 3
+       and 4, each kept once for each tile column
    * - timestamp unit
      - four event-intake units, each with two beat receivers, two holding
        registers and one fakeram7_2048x39 bank; the clear sequencer
@@ -230,12 +230,13 @@ Scan
 
 Every flop except the capture controller's is a scan flop (SDFH, with an
 inverting output). 32 chains each hold one quarter of one tile followed by a
-1/32 share of the top's flops. With about 3,300 flops per tile and 4,900 at the
-top, a chain holds about 825 + 153 = 980 flops, and the chains are balanced by
-construction. Data always moves from a later group to an earlier or the same
-group (tile, then top, which is in group 0). At each group boundary the
-launching clock rises a quarter period (833 ps) after the capturing one, which
-is the hold margin, and the setup window is at least 2.5 ns. Functional paths
+1/32 share of the top's flops. With 3,638 flops per tile and about 7,360 at
+the top, a chain holds about 910 + 230 = 1,140 flops, and the chains are
+balanced by construction. Data always moves from a later group to an earlier
+or the same group (tile, then top, which is in group 0). At a boundary from
+group *g* to group 0 the launching clock rises *g* x 833 ps after the capturing
+one, which is the hold margin, and the setup window is (4 - *g*) x 833 ps, so
+both are at least 833 ps. Functional paths
 between groups are not timed in shift, because ``scan_en`` deselects D. Clock
 gates pass the clock in shift through their test enable.
 
@@ -279,11 +280,30 @@ register's output inverter side by side (the kit's scan flop has only an
 inverting output). The input buffer is a delay cell, because it gives the
 port its hold padding. These cells fill the south strip to 91%, which leaves
 no room for the clock tree and repair cells, so the registers of the row-2
-lanes stand in spine A under their tile, with their input buffers at the
-pins. The wire from each inverter into a tile runs straight north on M7
+lanes stand in spine A under their tile, with their input buffers in the
+strip. A port's cells stand under the tile pin that it feeds, spread evenly
+over the rows of their channel, so the sideways step from the lane order at
+the edge to the tile's pin order is taken in the strip by the wire from the
+port pin. The wire from each inverter into a tile runs straight north on M7
 without buffers, which could stand only in the channels beside the column.
 The clock group wrappers and the capture controller stand where spine A meets
 the channel between the tile columns, near the middle of the tree's loads.
+
+Only the strips and spines have horizontal tracks, since over a tile only M7
+(vertical) is free. A broadcast register that served both tile columns would
+carry all 128 bits across the middle of the die in every channel, so the
+spine register and each distribution register are kept once for each
+column. The spine register bits of a lane stand in the channel of the tile
+row that makes it (the south strip for row 1, spine A for row 2, spine B for
+rows 3 and 4), at the x of that lane's broadcast pin in their own column. A
+result therefore crosses the middle of the die once, along the channel of its
+own row, which is 32 bits in the south strip, 32 in spine A and 64 in spine B.
+The row-1 result crossing runs 146 um, because row 1 of column 1 stands 9.5 um
+east of the rows above it. Each spine register bit reaches the three
+distribution registers of its column straight across the tiles on M7. Each
+distribution register stands within 10 um of its tile's pin, and those of
+row 1 stand in spine A, since the south strip has no room for them beside
+the port registers. The repairs buffer the spine nets of up to about 440 um.
 
 The measured sizes and the outline derived from them are in
 runs/floorplan.rst, and the layout runs of the top in runs/xpc_top_backend.rst.

@@ -15,20 +15,27 @@ set strip_top [[[$block findInst u_tile0] getBBox] yMin]
 set spine_bottom [[[$block findInst u_tile0] getBBox] yMax]
 set spine_top [[[$block findInst u_tile1] getBBox] yMin]
 set channel_x [expr {([[[$block findInst u_tile1] getBBox] xMax] + [[[$block findInst u_tile5] getBBox] xMin]) / 2}]
+set spine_b_bottom [[[$block findInst u_tile2] getBBox] yMax]
+set spine_b_top [[[$block findInst u_tile3] getBBox] yMin]
 set rows {}
 set spine_rows {}
+set spine_b_rows {}
 foreach row [$block getRows] {
     set span [$row getBBox]
     if {[$span yMax] <= $strip_top} {
         lappend rows $row
     } elseif {[$span yMin] >= $spine_bottom && [$span yMax] <= $spine_top} {
         lappend spine_rows $row
+    } elseif {[$span yMin] >= $spine_b_bottom && [$span yMax] <= $spine_b_top} {
+        lappend spine_b_rows $row
     }
 }
 set by_height {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}}
 set rows [lsort -command $by_height $rows]
 set spine_rows [lsort -command $by_height $spine_rows]
-foreach row [concat $rows $spine_rows] {
+set spine_b_rows [lsort -command $by_height $spine_b_rows]
+set all_rows [concat $rows $spine_rows $spine_b_rows]
+foreach row $all_rows {
     set taken($row) {}
 }
 foreach inst [$block getInsts] {
@@ -36,7 +43,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    foreach row [concat $rows $spine_rows] {
+    foreach row $all_rows {
         set span [$row getBBox]
         if {[$box yMin] < [$span yMax] && [$box yMax] > [$span yMin]} {
             lappend taken($row) [list [$box xMin] [$box xMax]]
@@ -113,6 +120,22 @@ proc port_cells {register parts} {
     lsearch -all -inline -not $cells {}
 }
 
+# A port's cells stand under the tile pin that its register feeds, so that
+# the wire from the inverter runs straight up over the tiles, and the
+# sideways step from the lane order at the edge to the tile's pin order is
+# taken in the south strip, by the wire from the port pin. Ports that feed no
+# tile stand at their own pin.
+proc slot_x {register pin} {
+    set loads [lmap iterm [[[[output_inverter $register] findITerm Y] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] isBlock]} {
+        set box [[lindex $loads 0] getBBox]
+        return [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    pin_x $pin
+}
+
 # The ports of one group go round the lowest of the given rows in the order
 # of their pins, their cells side by side, as near above each pin as the row
 # allows. Spread gives the least number of rows to go round.
@@ -123,7 +146,7 @@ proc place_group {names candidates parts {spread 0}} {
         if {![info exists port_register($register)]} {
             error "no register $register"
         }
-        lappend group [list $port_register($register) [pin_x $pin]]
+        lappend group [list $port_register($register) [slot_x $port_register($register) $pin]]
     }
     set group [lsort -integer -index 1 $group]
     set width 0
@@ -207,13 +230,119 @@ foreach register [array names port_register] {
     $inverter swapMaster [[ord::get_db] findMaster $size]
 }
 
+# broadcast spine
+# The spine register and its copies are kept once for each tile column. The
+# spine register bits of a lane stand in the channel of the tile row that
+# makes the lane (the south strip for row 1, spine A for row 2, spine B for
+# rows 3 and 4), each at the x of the lane's broadcast pin in its own column,
+# so that the result crosses the middle of the die once, along that channel,
+# and the copies of each column are reached straight across the tiles on M7.
+# Each copy stands within 10 um of its tile's pin, which keeps the 16 copies
+# of a lane slot in two rows. The copies for row 1 stand in spine A and drive
+# their tile's pins across it, because the south strip has no room for them
+# beside the port registers. The repairs may size these registers but not
+# move them.
+proc pin_center_x {inst pin} {
+    set box [[$inst findITerm $pin] getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+proc place_beside {inst candidates x} {
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row $candidates {
+        if {[catch {free_site $row [expr {$x - $width / 2}] $width} site]} {
+            continue
+        }
+        set offset [expr {$site + $width / 2 - $x}]
+        if {$best eq "" || $offset < [lindex $best 1]} {
+            set best [list $row $offset $site]
+        }
+        if {$offset < 10 * $::dbu} {
+            break
+        }
+    }
+    if {$best eq ""} {
+        error "no room for [$inst getName] near x = [expr {$x / double($::dbu)}] um"
+    }
+    lassign $best row offset site
+    place_cell $inst $row $site
+    $inst setPlacementStatus FIRM
+}
+
+# Spine B rows go from its middle outwards, since its copies feed the tiles
+# on both of its sides.
+set middle [expr {[llength $spine_b_rows] / 2}]
+set spine_b_order {}
+for {set offset 0} {$offset <= $middle} {incr offset} {
+    foreach index [list [expr {$middle + $offset}] [expr {$middle - $offset - 1}]] {
+        if {$index >= 0 && $index < [llength $spine_b_rows]} {
+            lappend spine_b_order [lindex $spine_b_rows $index]
+        }
+    }
+}
+set spine_rows_of(1) [lreverse $rows]
+set spine_rows_of(2) [lreverse $spine_rows]
+set spine_rows_of(3) $spine_b_order
+set spine_rows_of(4) $spine_b_order
+set copy_rows_of(1) $spine_rows
+set copy_rows_of(2) [lreverse $spine_rows]
+set copy_rows_of(3) $spine_b_order
+set copy_row {south 1 spine_a 2 spine_b 3}
+
+set spine_cells 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_spine\.([a-z_]+)\\?\[([0-9]+)\\?\]\$} [$inst getName] -> copy bit]} {
+        continue
+    }
+    set lane [expr {$bit / 2}]
+    if {[regexp {^spine_(west|east)$} $copy -> side]} {
+        set row [expr {$lane % 4 + 1}]
+        set tile [$block findInst "u_tile[expr {4 * ($side eq "east") + $row - 1}]"]
+        set candidates $spine_rows_of($row)
+    } elseif {[regexp {^(south|spine_a|spine_b)_(west|east)$} $copy -> channel side]} {
+        set row [dict get $copy_row $channel]
+        set tile [$block findInst "u_tile[expr {4 * ($side eq "east") + $row - 1}]"]
+        set candidates $copy_rows_of($row)
+    } else {
+        error "unknown broadcast register [$inst getName]"
+    }
+    place_beside $inst $candidates [pin_center_x $tile "in_bcast\[$bit\]"]
+    incr spine_cells
+}
+if {$spine_cells != 8 * 128} {
+    error "found $spine_cells broadcast registers, not [expr {8 * 128}]"
+}
+puts "registers: $spine_cells broadcast registers placed beside the tile pins"
+
 # port registers above their pins
-# The P stage and the X-alarm registers stand in the south strip in lane
-# order, so that each bit runs straight up from its pin and on north to its
-# tile, and the strip keeps no sideways traffic of the bundle. The registers
-# of the row-2 lanes stand in spine A under their tile instead, because the
-# strip cannot hold all 3,272 registers with their buffers and inverters and
-# still leave room for the clock tree. Their input buffers stay at the pins.
+# The P stage and the X-alarm registers stand in the south strip, so that
+# each bit runs straight up from its port's cells to its tile. The cells of
+# the row-2 lanes stand in spine A under their tile instead, because the
+# strip cannot hold all 3,272 ports with their buffers and inverters and
+# still leave room for the clock tree and the hold cells. Their input buffers
+# stay in the strip, so that the wire from the port pin takes its sideways
+# step there and spine A keeps its tracks. Each group spreads
+# over the rows of its channel that the broadcast registers left open, so
+# that clock buffers and hold cells find room beside the registers.
+proc open_rows {candidates} {
+    global taken
+    set open {}
+    foreach row $candidates {
+        set span [$row getBBox]
+        set used 0
+        foreach stretch $taken($row) {
+            lassign $stretch left right
+            incr used [expr {max(0, min($right, [$span xMax]) - max($left, [$span xMin]))}]
+        }
+        if {$used < 0.03 * [$span dx]} {
+            lappend open $row
+        }
+    }
+    return $open
+}
+set strip_rows [open_rows $rows]
+set spine_a_rows [open_rows $spine_rows]
 set registers {}
 foreach {first last} {0 31 32 63} {
     set strip_names {}
@@ -228,9 +357,9 @@ foreach {first last} {0 31 32 63} {
         }
         lappend strip_names xalarm$lane "xalarm\[$lane\]"
     }
-    set used [place_group $strip_names $rows {buffer register}]
-    place_group $spine_names $rows {buffer} [llength $rows]
-    set spine_used [place_group $spine_names $spine_rows {register}]
+    set used [place_group $strip_names $strip_rows {buffer register} [llength $strip_rows]]
+    place_group $spine_names $strip_rows {buffer} [llength $strip_rows]
+    set spine_used [place_group $spine_names $spine_a_rows {register} [llength $spine_a_rows]]
     puts "registers: lanes $first to $last in $used rows of the strip and $spine_used rows of spine A"
     lappend registers {*}[dict keys $strip_names] {*}[dict keys $spine_names]
 }
@@ -238,7 +367,7 @@ set names [list bundle_valid instr_valid]
 for {set bit 0} {$bit < 7} {incr bit} {
     lappend names bundle_step$bit "instr_step\[$bit\]"
 }
-place_group $names $rows {buffer register}
+place_group $names $strip_rows {buffer register}
 lappend registers {*}[dict keys $names]
 
 # Further cells that the floorplan places next to free sites.

@@ -184,16 +184,22 @@ module xpc_top (
     endgenerate
 
     // broadcast spine
-    wire [127:0] bcast_south;
-    wire [127:0] bcast_spine_a;
-    wire [127:0] bcast_spine_b;
+    wire [127:0] bcast_south_west;
+    wire [127:0] bcast_south_east;
+    wire [127:0] bcast_spine_a_west;
+    wire [127:0] bcast_spine_a_east;
+    wire [127:0] bcast_spine_b_west;
+    wire [127:0] bcast_spine_b_east;
 
     xpc_bcast_spine u_spine (
         .clk(clk),
         .result(result),
-        .south(bcast_south),
-        .spine_a(bcast_spine_a),
-        .spine_b(bcast_spine_b)
+        .south_west(bcast_south_west),
+        .south_east(bcast_south_east),
+        .spine_a_west(bcast_spine_a_west),
+        .spine_a_east(bcast_spine_a_east),
+        .spine_b_west(bcast_spine_b_west),
+        .spine_b_east(bcast_spine_b_east)
     );
 
     // tiles
@@ -217,7 +223,7 @@ module xpc_top (
         .in_valid(bundle_valid),
         .in_step(bundle_step),
         .in_data(tile_data[399:0]),
-        .in_bcast(bcast_south),
+        .in_bcast(bcast_south_west),
         .in_rearm(rearm),
         .out_result(tile_result[15:0]),
         .out_xalarm(tile_alarm[7:0]),
@@ -236,7 +242,7 @@ module xpc_top (
         .in_valid(bundle_valid),
         .in_step(bundle_step),
         .in_data(tile_data[799:400]),
-        .in_bcast(bcast_spine_a),
+        .in_bcast(bcast_spine_a_west),
         .in_rearm(rearm),
         .out_result(tile_result[31:16]),
         .out_xalarm(tile_alarm[15:8]),
@@ -255,7 +261,7 @@ module xpc_top (
         .in_valid(bundle_valid),
         .in_step(bundle_step),
         .in_data(tile_data[1199:800]),
-        .in_bcast(bcast_spine_b),
+        .in_bcast(bcast_spine_b_west),
         .in_rearm(rearm),
         .out_result(tile_result[47:32]),
         .out_xalarm(tile_alarm[23:16]),
@@ -274,7 +280,7 @@ module xpc_top (
         .in_valid(bundle_valid),
         .in_step(bundle_step),
         .in_data(tile_data[1599:1200]),
-        .in_bcast(bcast_spine_b),
+        .in_bcast(bcast_spine_b_west),
         .in_rearm(rearm),
         .out_result(tile_result[63:48]),
         .out_xalarm(tile_alarm[31:24]),
@@ -293,7 +299,7 @@ module xpc_top (
         .in_valid(bundle_valid),
         .in_step(bundle_step),
         .in_data(tile_data[1999:1600]),
-        .in_bcast(bcast_south),
+        .in_bcast(bcast_south_east),
         .in_rearm(rearm),
         .out_result(tile_result[79:64]),
         .out_xalarm(tile_alarm[39:32]),
@@ -312,7 +318,7 @@ module xpc_top (
         .in_valid(bundle_valid),
         .in_step(bundle_step),
         .in_data(tile_data[2399:2000]),
-        .in_bcast(bcast_spine_a),
+        .in_bcast(bcast_spine_a_east),
         .in_rearm(rearm),
         .out_result(tile_result[95:80]),
         .out_xalarm(tile_alarm[47:40]),
@@ -331,7 +337,7 @@ module xpc_top (
         .in_valid(bundle_valid),
         .in_step(bundle_step),
         .in_data(tile_data[2799:2400]),
-        .in_bcast(bcast_spine_b),
+        .in_bcast(bcast_spine_b_east),
         .in_rearm(rearm),
         .out_result(tile_result[111:96]),
         .out_xalarm(tile_alarm[55:48]),
@@ -350,7 +356,7 @@ module xpc_top (
         .in_valid(bundle_valid),
         .in_step(bundle_step),
         .in_data(tile_data[3199:2800]),
-        .in_bcast(bcast_spine_b),
+        .in_bcast(bcast_spine_b_east),
         .in_rearm(rearm),
         .out_result(tile_result[127:112]),
         .out_xalarm(tile_alarm[63:56]),
