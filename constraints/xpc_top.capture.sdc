@@ -13,3 +13,9 @@ set_input_delay {*}$outside -max 400 [get_ports fabric_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports fabric_rst_n]
 set_output_delay {*}$outside -max 445 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# The fabric clock is held off in capture, so the host pins carry no transfer.
+# Test mode bypasses the reset synchronizer, which leaves the fabric reset pin
+# a way through the responder's gates to these pins without a register. That
+# way carries nothing in this mode and is not timed.
+set_false_path -from [get_ports fabric_rst_n] -to [get_ports ahb_* -filter "direction == output"]
