@@ -158,3 +158,23 @@ um\ :sup:`2`. A dash means that the run did not measure the figure.
      - 6,037 gcell edges at global route
      - -
      - 4,785 (top's own cells)
+   * - top clock tree, broadcast spine by tile column (runs/xpc_top_backend.rst)
+     - 6f944a5
+     - top
+     - clock tree, global route
+     - +65.0
+     - 0
+     - +9.5 (every mode)
+     - 1,323 gcell edges at global route
+     - -
+     - 4,782.9 (top's own cells)
+   * - top, second full sign-off run on a dirty route (runs/xpc_top_backend.rst)
+     - 6f944a5
+     - top
+     - sign-off, not routed clean
+     - -23.9 (func); -1,653 (capture, constraint mended since)
+     - -104 (func)
+     - -16.1 (shift, FF)
+     - 22,604 markers
+     - 522 shorts
+     - 5,404.2 (top's own cells)

@@ -234,3 +234,151 @@ try counted each tile by its Liberty view alone and read 0.367%. With each
 tile at the 6.3145 mW of its own shift run, the top draws 76.6 mW and drops
 7.05 mV (1.007%), within its 1.2% share and above its functional 0.92%, so
 shift is the heavier workload at the top.
+
+Broadcast spine by tile column
+------------------------------
+
+The route guides of the overflowing global route were sorted by the net that
+each wire serves, counting the gcell edges that each uses along the strip
+and the spines (the only places with horizontal tracks, since over a tile
+only M7 is free). Average tracks in use at the middle of the die, tree stage
+of c64ca9c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel, x = 200 to 245 um
+     - in use
+     - broadcast copy of that channel
+     - capacity, about
+   * - south strip
+     - 310
+     - 113
+     - 300
+   * - spine A
+     - 219
+     - 98
+     - 186
+   * - spine B
+     - 198
+     - 103
+     - 186
+
+Each distribution register drove the tiles of both columns, so every
+channel carried all 128 broadcast bits across the middle. The spine register
+and the distribution registers are now kept once for each tile column
+(6f944a5, review case B1), so a result crosses once, along the channel of
+its own row. The table below gives the global route of each tree-stage
+database, run alone with the overflow allowed, and the route stage's own
+figure where it ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - gcell edges short
+     - cause found, or result
+   * - c64ca9c
+     - 6,037 (route stage)
+     - broadcast copies and the log's wires in spine A and the strip
+   * - six copies, one spine register, copies in the top rows of the strip
+     - 14,015
+     - the copies took the rows that the hold cells had used: 225 hold cells
+       of instruction inputs stood up to 130 um away at the strip's west end
+   * - port cells spread over every row, copies placed first
+     - not routed
+     - hold -120 ps at the slow corner: the repair of long clock nets after
+       the tree put up to seven wire buffers on branches of the core clock,
+       200 ps of skew among the port registers; that repair now touches only
+       the shift clock nets (442d8f7)
+   * - row-1 copies in spine A
+     - 3,169
+     - the router took the crossing of every lane through spine A, where two
+       of each column's three copies stand
+   * - spine register once for each column, placed in the channel of its row
+     - 1,573
+     - the crossing is now on the result net, in its own row's channel
+   * - port cells under the tile pin that they feed
+     - 1,385
+     - the sideways step of the bundle bits leaves spine A
+   * - row-2 input buffers back in the strip (6f944a5)
+     - 1,271; 1,323 in the route stage
+     - tree stage setup +65.0 ps, hold +9.5 ps in every mode, 3,242 hold
+       cells
+
+More rounds of the global router (150) gave 1,350 against 1,385, so the
+remaining overflow is one of room. It lies in spine A at x = 215 to 235 um
+(the log's wires through its 2 um gap, the row-2 results crossing, the row-2
+port cells), at the west end of column 1 in spine A (x = 245 to 256 um,
+where rows 2 to 4 stand 9.5 um west of row 1) and at the mouth of the
+bank-to-tile channel (x = 105 to 120 um). A place for the log beside the
+banks, which changes the plan again, is the next step.
+
+Second full run of the top
+--------------------------
+
+The layout of 6f944a5 was taken on past its global route (1,323 gcell edges
+short) with ``DIRTY_ROUTE=40``. The detailed router stopped after ten rounds
+with 22,604 markers, less than half of the first pass's 51,742, because the
+count no longer fell. ``signoff run signoff/xpc_top.toml -j 4`` then judged
+the layout in every mode in 49 minutes and ended ``SIGNOFF FAIL``. Its lines
+are in runs/excerpts/xpc_top_signoff_second.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first run (b1705ed)
+     - second run (6f944a5)
+   * - router markers after detailed route
+     - 51,742
+     - 22,604
+   * - LVS shorts, opens
+     - 406, 1
+     - 522, 2 (the dirty route)
+   * - setup, worst
+     - -98.5 ps (scan hop from the host)
+     - -23.9 ps at an instruction input (func, capture, bist); -1.1 ps in
+       shift; -1,653 ps on a path from ``fabric_rst_n`` to ``ahb_hresp`` in
+       capture, which the capture constraints left timed (set false since,
+       with its reason, bc359b6). With that, the capture mode's worst is
+       -256.5 ps from a broadcast register that ends chain 23 in the middle
+       of the die to ``scan_out[23]``, since the chains' free runs now take
+       the broadcast registers (``--only crossings,slack`` run on the same
+       layout)
+   * - hold, worst
+     - met
+     - -16.1 ps at 13 instruction inputs in shift at the fast corner
+   * - clock slew at typical
+     - 93.8 ps on 37 registers
+     - 83.3 ps on 63 registers (limit 60)
+   * - port registers against the mean arrival
+     - host registers 340 ps early in shift
+     - met
+   * - slew, slow corner
+     - 3,448 pins, 0.79 ns at the far tile inputs
+     - 558 pins, 0.54 ns on repair buffers of the dirty route
+   * - power, static drop, functional
+     - 92.8 mW, 0.88% VDD and 0.92% VSS
+     - 93.7 mW, 0.956% VDD and 1.032% VSS (top share 1.2%)
+   * - power, static drop, shift workload
+     - 76.6 mW, 1.007%
+     - 76.8 mW, 1.008% VDD and 0.953% VSS
+   * - mutants, coverage, gatesim, bench, equiv, rtl
+     - pass
+     - pass on the changed RTL (survivor: the counter that needs 2^24
+       bundles)
+
+The crossings item failed on an entry that named ``fabric_rst_n`` for the
+capture mode, where the constraints time it as a synchronous input; the entry
+now names the core reset alone. The levels item failed because the tile's
+sign-off run reads the top RTL through its testbench, so the tile was judged
+again on the same layout.
+
+On the final netlists of this pass, ``make check-scan-top`` passes (32
+chains of 1,138 to 1,141 flops intact over 1,397 shifts, two capture pulses
+in every group) and so does ``make check-bist-top`` (March C- on all five
+SRAMs in 20,478 core cycles). ``make check-chains-top`` reads 0.26% between
+the longest and the shortest chain and ``make check-cells-top`` SLVT 1.8% of
+191,352 cells and hold buffers 4.65% of the cell area. The flat timing was
+not run on this layout, which has no parasitics for four open nets.
