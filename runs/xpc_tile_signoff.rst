@@ -96,3 +96,9 @@ drop on the tile, from ``signoff run signoff/xpc_tile.shift_power.toml --only
 power,ir``, are 6.32 mW and 0.113% (VSS), below the functional 0.264%,
 because the clock leaf buffers that set the worst drop run 3.75 times slower
 in shift.
+
+The tile's sign-off reads the top RTL through its testbench, so the change
+of the broadcast spine (6f944a5) called for a fourth run on the same layout.
+``signoff run signoff/xpc_tile.toml -j 4 --record`` gave SIGNOFF PASS again,
+26 checks, with the same figures (setup +33.1 ps, hold +9.9 ps), so
+runs/signoff.csv is unchanged.
