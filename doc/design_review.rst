@@ -9,7 +9,9 @@ port registers in spine A, clock wrappers at the middle, unbuffered wires
 into the tiles, chain order) were reviewed in the same way and added F1 to F3.
 The change of the broadcast spine to one set of registers for each tile
 column, which the global route of the top called for (B1), was reviewed in
-the same way and added B2 to B5.
+the same way and added B2 to B5. The move of the log to the west end of row
+4, with the shifted pin ranges, was reviewed in the same way and added L1 to
+L3.
 The table keeps each case, its severity, the fix, and the test or run that
 covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
 
@@ -192,8 +194,10 @@ covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
        routes pass its west end, so routes must use M2 in rows that the row-2
        port registers fill.
      - serious (found minor, measured to block routing)
-     - Not fixed. Global route of the top overflows by about 4,100 gcell edges
-       (0.9 tracks a crowded gcell), worst in spine A and beside the log.
+     - The log moved to the west end of row 4 beside the banks (L1 to L3), the
+       registers of rows 3 and 4 moved to spine B and the inverters of the
+       spine registers stand beside them. The global route of the top then
+       overflows by 1 gcell edge before its repairs and by none after them.
      - global route of the top (runs/xpc_top_backend.rst); listed in
        signoff/pending
    * - B1
@@ -215,15 +219,17 @@ covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
        row-1 crossing is 146 um and the column-1 bits step 9.5 um sideways in
        a channel. About 10 more tracks in the south strip over column 1.
      - minor
-     - Counted in the plan (214 of about 300 tracks by hand). The south strip
-       has the most room left at global route.
+     - Counted in the plan (214 of about 300 tracks by hand). Since the log
+       moved to row 4, rows 1 to 3 line up and only row 4 of column 0 stands
+       apart (11.66 um), whose copies in spine B serve both of their rows.
      - global route of the top
    * - B3
      - A spine register bit drives three copies in its column over up to
        438 um of wire and 80 fF. From the flop alone the slew is about 1.3 ns.
      - minor
-     - The repairs buffer these nets like any other (about 240 ps with a
-       driver and a repeater, against about 780 ps of budget).
+     - An INVx4 beside the spine register drives the three copies straight
+       across the tiles on M7, without buffers, since repair buffers stood in
+       the channels beside the columns and pulled the wires along the spines.
      - setup and electrical reports of the tree stage; sign-off electrical
    * - B4
      - The scan section gave at least 2.5 ns of setup between groups. From a
@@ -239,3 +245,29 @@ covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
      - Interface corrected. The shift constraints already time ``scan_out``
        on ``scan_clk0``.
      - sign-off constrained and slack items in shift mode
+   * - L1
+     - The figures of row 4 did not agree: a 1.21-um gap beside the log needs
+       an offset of 11.69 um, not 11.66 um, and the gap between the columns
+       in row 4 is 1.03 um, not about 1.3 um. The east margin of row 4 was
+       not given.
+     - minor
+     - The plan gives the floorplan script's figures: a 4.97-um log channel,
+       an 11.66-um offset and a 1.21-um gap, 1.03 um between the columns and
+       a 4.59-um east margin in row 4. No cell stands in those gaps.
+     - floorplan script output; ``make check-floorplan-top`` (channels)
+   * - L2
+     - The pin shifts (5.95 and 2.62 um) could not be derived from the plan,
+       whose lane-slot model gives 2.92 and 0.33 um.
+     - minor
+     - The plan states that the shifts are the medians of the steps measured
+       from the tile pins of the placed tiles, which the model only
+       approximates.
+     - pins stage of the top (printed shifts); global route of the top
+   * - L3
+     - The power plan named M5 and M6 straps only in the channels and over
+       the banks, so the log at its new place, whose supply pins lie under an
+       M1 to M4 obstruction, would be left unconnected.
+     - minor
+     - The straps of the top grid cross every SRAM, the log included, and the
+       plan says so. The grid stage connects the log's M4 pins to M5.
+     - grid stage check of the top; sign-off grid and ir of the top

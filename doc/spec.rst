@@ -236,7 +236,9 @@ balanced by construction. Data always moves from a later group to an earlier
 or the same group (tile, then top, which is in group 0). At a boundary from
 group *g* to group 0 the launching clock rises *g* x 833 ps after the capturing
 one, which is the hold margin, and the setup window is (4 - *g*) x 833 ps, so
-both are at least 833 ps. Functional paths
+both are at least 833 ps. Each chain ends on the top flop nearest its
+``scan_out`` pin on the west edge, so that the wire to the pin is short in
+every mode. Functional paths
 between groups are not timed in shift, because ``scan_en`` deselects D. Clock
 gates pass the clock in shift through their test enable.
 
@@ -266,25 +268,45 @@ and below only if the die is at most 190.6 um high, so the 2:1 outline is at
 most 381.2 x 190.6 um. The tiles stand in two columns and four rows east of
 the banks. Row 1 faces the south strip, row 2 faces spine A above it, and rows
 3 and 4 face spine B between them. Rows 2 and 3 stand back to back, and row 3
-uses the mirrored tile. The log stands upright in row 1 between the tile
-columns.
+uses the mirrored tile. The log stands upright at the west end of row 4, its
+pins facing bank 3 across a 5-um channel, so that its wires stay among the
+logic that writes it (the log queue) and reads it (the host and BIST), which
+stands beside the banks. In the height of row 4 that channel also takes the
+upper pins of bank 3. Row 4 of column 0 stands 11.66 um east of the rows
+below it, by as much as the log, its channel and a 1.2-um gap exceed the
+11.24-um bank-to-tile channel, and row 4 of column 1 stands 1.30 um east.
+Rows 1 to 3 line up in both columns, 11.39 um apart, with an east margin of
+5.89 um. In row 4 the columns stand 1.03 um apart and the east margin is 4.59
+um. No cell is placed in the gaps of row 4 between macros.
 
 Instruction and X-alarm pins lie on the south edge under the tile columns in
 lane order, lane 0 at the west end. A tile in column *c* and row *r* holds lanes
 32 *c* + 4 *j* + *r* - 1, so each tile's lanes spread across its column and its
-bits run north over the tiles on M7. AHB-Lite and test pins lie on the west
-edge. The tile's signal pins lie on its long edge facing the spine.
+bits run north over the tiles on M7. The four lanes of a group share about
+15.8 um of the edge, while the tile spreads each lane's bits over most of its
+lane slot, so every bit steps sideways between its pin and its tile pin. The
+pins of each column move east by the median of those steps, measured from
+the tile pins of the placed tiles (5.95 um in column 0, 2.62 um in column 1),
+which gives the least total step that a shift of the column's pins can give. AHB-Lite and
+test pins lie on the west edge. The tile's signal pins lie on its long edge
+facing the spine.
 
 Each instruction port takes its input buffer, its register and the
-register's output inverter side by side (the kit's scan flop has only an
-inverting output). The input buffer is a delay cell, because it gives the
-port its hold padding. These cells fill the south strip to 91%, which leaves
-no room for the clock tree and repair cells, so the registers of the row-2
-lanes stand in spine A under their tile, with their input buffers in the
-strip. A port's cells stand under the tile pin that it feeds, spread evenly
-over the rows of their channel, so the sideways step from the lane order at
-the edge to the tile's pin order is taken in the strip by the wire from the
-port pin. The wire from each inverter into a tile runs straight north on M7
+register's output inverter (the kit's scan flop has only an inverting
+output). The registers of row 1 stand in the south strip, those of row 2 in
+spine A and those of rows 3 and 4 in spine B, each under the tile pin that it
+feeds, and every input buffer stands in the strip at the same x. The strip
+could not hold all 3,272 ports with their buffers and inverters and still
+leave room for the clock tree and the hold cells, and the wire up to a spine
+gives a port part of the delay that its hold needs. The input buffer of rows
+1 and 2 is a delay cell (HB4xp67), which gives the port most of its hold
+padding. That of rows 3 and 4 is a BUFx2, because it drives about 140 um of
+M7 to spine B, on which a delay cell breaks the slew limit. The sideways step
+from the lane order at the edge to the tile's pin order is taken in the strip
+by the wire from the port pin. A port's cells stand as near their place as
+the rows allow, and those in the strip keep a gap of one delay cell beside
+them for the hold repair. The wires from the inverters into the tiles and
+from the row-3 and row-4 buffers up to spine B run straight north on M7
 without buffers, which could stand only in the channels beside the column.
 The clock group wrappers and the capture controller stand where spine A meets
 the channel between the tile columns, near the middle of the tree's loads.
@@ -298,12 +320,14 @@ row that makes it (the south strip for row 1, spine A for row 2, spine B for
 rows 3 and 4), at the x of that lane's broadcast pin in their own column. A
 result therefore crosses the middle of the die once, along the channel of its
 own row, which is 32 bits in the south strip, 32 in spine A and 64 in spine B.
-The row-1 result crossing runs 146 um, because row 1 of column 1 stands 9.5 um
-east of the rows above it. Each spine register bit reaches the three
-distribution registers of its column straight across the tiles on M7. Each
-distribution register stands within 10 um of its tile's pin, and those of
-row 1 stand in spine A, since the south strip has no room for them beside
-the port registers. The repairs buffer the spine nets of up to about 440 um.
+Each spine register bit drives the three distribution registers of its
+column through an inverter (INVx4) beside it, over a wire held without
+buffers that runs straight across the tiles on M7. Left to the placer, those
+inverters and their repair buffers stood in the bank-to-tile channel or the
+gap between the columns, the only places between the spines, and the wires
+came back along the spines. Each distribution register stands within 10 um
+of its tile's pin, and those of row 1 stand in spine A, since the south strip
+has no room for them beside the port registers.
 
 The measured sizes and the outline derived from them are in
 runs/floorplan.rst, and the layout runs of the top in runs/xpc_top_backend.rst.
@@ -315,7 +339,8 @@ Bumps lie on a 50-um checkerboard over the block, VDD where *i* + *j* is even,
 the first at (25, 25) um. The top grid uses M9 (vertical) and M8
 (horizontal). M6 and M8 are both horizontal, so vertical M7 straps over every
 tile join M8 to the tile's M6 power pins. M5 and M6 straps in the channels and
-over the banks reach the SRAMs' M4 pins and the cell rails. The tile's grid
+over the banks and the log reach the SRAMs' M4 pins and the cell rails, and
+M7 runs over them too. The tile's grid
 uses M1 to M6.
 
 The drop limit is 3% at 1.25 times the heavier workload, which is 2.4% at the

@@ -41,6 +41,37 @@ proc spread {names edge first last layers} {
     }
 }
 
+# The tile pin that an instruction bit reaches through its port register
+# and the register's inverter.
+proc tile_pin_x {name} {
+    global block dbu
+    set net [[$block findBTerm $name] getNet]
+    foreach step {D Y} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq "" || [$next isBlock]} {
+            return ""
+        }
+        set net [[lindex [lmap iterm [$next getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isBlock]} {
+            set box [$iterm getBBox]
+            return [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        }
+    }
+    return ""
+}
+
+proc median {values} {
+    set values [lsort -real $values]
+    lindex $values [expr {[llength $values] / 2}]
+}
+
 set placed {}
 set tile(0) [$block findInst u_tile0]
 set tile(4) [$block findInst u_tile4]
@@ -49,6 +80,10 @@ set tile(4) [$block findInst u_tile4]
 # Lane l of each column lies under the column in its row-1 place, lane 0 at
 # the west end, with its 50 bundle bits and its alarm together. The step,
 # the valid bit, the core clock and its reset lie between the columns.
+# Each lane's bits lie in a quarter of its group of four while the tile
+# spreads them over most of its lane slot, so every bit steps sideways
+# between its pin and its tile pin. The column's pins then move by the
+# median of those steps, which makes their sum the least that a shift can.
 set south_layers {M3 M5 M7}
 foreach {column first_lane} {0 0 4 32} {
     set names {}
@@ -56,12 +91,26 @@ foreach {column first_lane} {0 0 4 32} {
         lappend names {*}[bits instr_data [expr {50 * $lane}] [expr {50 * $lane + 49}]] "xalarm\[$lane\]"
     }
     lassign [span $tile($column) x] west east
-    spread $names bottom [expr {$west + 0.2}] [expr {$east - 0.2}] $south_layers
+    set first [expr {$west + 0.2}]
+    set last [expr {$east - 0.2}]
+    set steps {}
+    set index 0
+    foreach name $names {
+        set target [tile_pin_x $name]
+        if {$target ne ""} {
+            lappend steps [expr {$target - ($first + $index * ($last - $first) / ([llength $names] - 1))}]
+        }
+        incr index
+    }
+    set shift [median $steps]
+    set die_east [expr {[[$block getDieArea] xMax] / double($dbu)}]
+    set shift [expr {min($shift, $die_east - 1.0 - $last)}]
+    puts [format "pins: column %d moves %.2f um east, median of %d steps" [expr {$column / 4}] $shift [llength $steps]]
+    spread $names bottom [expr {$first + $shift}] [expr {$last + $shift}] $south_layers
+    set column_pins($column) [list [expr {$first + $shift}] [expr {$last + $shift}]]
 }
-set west [lindex [span $tile(0) x] 1]
-set east [lindex [span $tile(4) x] 0]
 spread [list instr_valid {*}[bits instr_step 0 6] core_rst_n core_clk] bottom \
-    [expr {$west + 2.0}] [expr {$east - 2.0}] $south_layers
+    [expr {[lindex $column_pins(0) 1] + 1.0}] [expr {[lindex $column_pins(4) 0] - 1.0}] $south_layers
 
 # west edge
 # Each row's scan pins lie beside that row, with its shift clock. The host
