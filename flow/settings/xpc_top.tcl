@@ -57,13 +57,23 @@ set sram_masters {fakeram7_2048x39 fakeram_256x64}
 # cell of about 70 ps at the slow corner and 35 ps at the fast one, because
 # the south strip has no room for more cells beside the port registers.
 set input_buffer HB4xp67_ASAP7_75t_R
-# the port registers' output inverters by tile row, which drive the wires
-# into the tiles without buffers. The wires of rows 3 and 4 run about 140 um
-# of M7, on which the smallest inverter gave 0.79 ns of slew at the slow
-# corner against the 0.32 ns limit.
-set port_inverters {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx4_ASAP7_75t_R INVx4_ASAP7_75t_R}
+# The port cells by tile row. The input buffer of a row-3 or row-4 port drives
+# about 140 um of M7 up to its register in spine B, on which a delay cell
+# would break the slew limit, so those rows take a plain buffer and leave the
+# padding to the wire and the hold repair. Each inverter drives its tile pin
+# from the channel in front of it.
+set port_buffers {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set port_inverters {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R}
+# the inverter of a spine register bit, which drives its three copies over
+# up to about 140 um of M7
+set spine_inverter INVx4_ASAP7_75t_R
+
 # whether the floorplan has buffered the inputs already
 set inputs_buffered 1
+
+# Slew and load are repaired after the tree and again on the extracted
+# wires of the ECO stage, not on the global routes.
+set electrical_repair_after_route 1
 
 # hold margins of the repairs after the tree and on the global routes
 set hold_margins {10 5}

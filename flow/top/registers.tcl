@@ -90,7 +90,7 @@ proc output_inverter {register} {
 proc port_buffer {register} {
     set net [[$register findITerm D] getNet]
     set driver [$net getFirstDriverInst]
-    if {$driver eq "NULL" || $driver eq "" || [[$driver getMaster] getName] ne $::input_buffer} {
+    if {$driver eq "NULL" || $driver eq "" || [$driver findITerm A] eq "NULL"} {
         return ""
     }
     if {[llength [[[$driver findITerm A] getNet] getBTerms]] == 0} {
@@ -136,11 +136,14 @@ proc slot_x {register pin} {
     pin_x $pin
 }
 
-# The ports of one group go round the lowest of the given rows in the order
-# of their pins, their cells side by side, as near above each pin as the row
-# allows. Spread gives the least number of rows to go round.
-proc place_group {names candidates parts {spread 0}} {
-    global block taken dbu port_register
+# Each port's cells stand side by side as near their place as the rows
+# allow, in the order of those places. Of the rows that come within a
+# quarter micron of the nearest fit, the emptiest takes them, so that the
+# rows fill alike and the clock tree finds room. A port's cells in the strip
+# keep a gap of one delay cell after them, where the hold repair can pad its
+# input beside them instead of a few microns away.
+proc place_group {names candidates parts} {
+    global dbu port_register
     set group {}
     foreach {register pin} $names {
         if {![info exists port_register($register)]} {
@@ -148,60 +151,49 @@ proc place_group {names candidates parts {spread 0}} {
         }
         lappend group [list $port_register($register) [slot_x $port_register($register) $pin]]
     }
-    set group [lsort -integer -index 1 $group]
-    set width 0
-    foreach inst [port_cells [lindex $group 0 0] $parts] {
-        incr width [[$inst getMaster] getWidth]
-    }
-    set first [lindex $group 0 1]
-    set last [lindex $group end 1]
-    set span [expr {$last - $first + $width}]
-
-    # rows that reach over the whole group
-    set group_rows {}
+    set tolerance [expr {round(0.25 * $dbu)}]
     foreach row $candidates {
-        set box [$row getBBox]
-        if {[$box xMin] <= $first && [$box xMax] >= $last} {
-            lappend group_rows $row
+        set filled($row) 0
+    }
+    foreach entry [lsort -integer -index 1 $group] {
+        lassign $entry register target
+        set cells [port_cells $register $parts]
+        set slot 0
+        foreach cell $cells {
+            incr slot [[$cell getMaster] getWidth]
         }
-    }
-    set count [expr {min([llength $group_rows], max($spread, int(ceil(double([llength $group]) * $width / $span)) + 4))}]
-
-    # Pins near the core's edge would leave their registers overhanging
-    # the row, so the group's pin range maps onto the row that it can use.
-    # Each row takes every count-th register and spreads its share evenly
-    # over that range, so that the rows fill alike.
-    set row_end [[[lindex $group_rows 0] getBBox] xMax]
-    set left [expr {max([[[lindex $group_rows 0] getBBox] xMin], $first - $width / 2)}]
-    set right [expr {min($last - $width / 2, $row_end - $width - 2 * $dbu)}]
-    set index 0
-    foreach entry $group {
-        lappend members([expr {$index % $count}]) [lindex $entry 0]
-        incr index
-    }
-    for {set index 0} {$index < $count} {incr index} {
-        set row [lindex $group_rows $index]
-        set share [llength $members($index)]
-        set pitch [expr {$share > 1 ? double($right - $left) / ($share - 1) : 0.0}]
-        set cursor 0
-        set position 0
-        foreach inst $members($index) {
-            set cells [port_cells $inst $parts]
-            set slot 0
-            foreach cell $cells {
-                incr slot [[$cell getMaster] getWidth]
-            }
-            set x [free_site $row [expr {max($cursor, int($left + $position * $pitch))}] $slot]
-            foreach cell $cells {
-                place_cell $cell $row $x
-                incr x [[$cell getMaster] getWidth]
-            }
-            set cursor $x
-            incr position
+        if {"buffer" in $parts} {
+            incr slot $::hold_gap
         }
+        set options {}
+        foreach row $candidates {
+            if {[catch {free_site $row [expr {$target - $slot / 2}] $slot} site]} {
+                continue
+            }
+            lappend options [list $row $site [expr {abs($site + $slot / 2 - $target)}]]
+        }
+        if {[llength $options] == 0} {
+            error "no room for [$register getName] near x = [expr {$target / double($dbu)}] um"
+        }
+        set nearest [lindex [lsort -integer -index 2 $options] 0 2]
+        set best ""
+        foreach option $options {
+            lassign $option row site offset
+            if {$offset <= $nearest + $tolerance && ($best eq "" || $filled($row) < $filled([lindex $best 0]))} {
+                set best $option
+            }
+        }
+        lassign $best row x
+        foreach cell $cells {
+            place_cell $cell $row $x
+            incr x [[$cell getMaster] getWidth]
+        }
+        incr filled($row) $slot
     }
-    return $count
+    llength [lmap row $candidates {expr {$filled($row) > 0 ? $row : [continue]}}]
 }
+
+set hold_gap [[[ord::get_db] findMaster [lindex $hold_cells end]] getWidth]
 
 # input buffers
 # Every input port but the clocks and the constant test pins gets its buffer
@@ -217,17 +209,26 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each inverter drives its wire into a tile alone, over up to 140 um of M7,
-# so its size follows its tile's row.
+# The input buffer drives the wire up to its register, the inverter the
+# wire into its tile, so their sizes follow the tile's row.
 foreach register [array names port_register] {
     set inverter [output_inverter $port_register($register)]
-    set size [lindex $port_inverters 0]
+    set row 1
     foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {
         if {[regexp {^u_tile([0-7])$} [[$iterm getInst] getName] -> tile]} {
-            set size [lindex $port_inverters [expr {$tile % 4}]]
+            set row [expr {$tile % 4 + 1}]
         }
     }
-    $inverter swapMaster [[ord::get_db] findMaster $size]
+    $inverter swapMaster [[ord::get_db] findMaster [lindex $port_inverters [expr {$row - 1}]]]
+    set buffer [port_buffer $port_register($register)]
+    if {$buffer ne ""} {
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $port_buffers [expr {$row - 1}]]]
+    }
+}
+
+# Further cells that the floorplan places next to free sites.
+proc place_near {inst row x} {
+    place_cell $inst $row [free_site $row $x [[$inst getMaster] getWidth]]
 }
 
 # broadcast spine
@@ -315,16 +316,53 @@ if {$spine_cells != 8 * 128} {
 }
 puts "registers: $spine_cells broadcast registers placed beside the tile pins"
 
-# port registers above their pins
-# The P stage and the X-alarm registers stand in the south strip, so that
-# each bit runs straight up from its port's cells to its tile. The cells of
-# the row-2 lanes stand in spine A under their tile instead, because the
-# strip cannot hold all 3,272 ports with their buffers and inverters and
-# still leave room for the clock tree and the hold cells. Their input buffers
-# stay in the strip, so that the wire from the port pin takes its sideways
-# step there and spine A keeps its tracks. Each group spreads
-# over the rows of its channel that the broadcast registers left open, so
-# that clock buffers and hold cells find room beside the registers.
+# Each spine register bit drives its column's three copies through an
+# inverter. Left to the placer, the inverter and its repair buffers went to
+# the bank-to-tile channel or the gap between the columns, the only places
+# between the spines, and the wire came back along the spines. The inverter
+# stands beside its register instead and its wire runs straight across the
+# tiles on M7, held without buffers like the wires into the tiles.
+set spine_inverters 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_spine\.spine_(west|east)\\?\[} [$inst getName]]} {
+        continue
+    }
+    set inverter [output_inverter $inst]
+    if {![string match INV* [[$inverter getMaster] getName]]} {
+        error "[$inst getName] drives [[$inverter getMaster] getName], not an inverter"
+    }
+    set wire [[$inverter findITerm Y] getNet]
+    foreach iterm [$wire getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^u_spine\.(south|spine_a|spine_b)_} [[$iterm getInst] getName]]} {
+            error "[$wire getName] feeds [[$iterm getInst] getName], not a broadcast copy"
+        }
+    }
+    $inverter swapMaster [[ord::get_db] findMaster $spine_inverter]
+    set row ""
+    foreach candidate $all_rows {
+        if {[[$candidate getBBox] yMin] == [lindex [$inst getLocation] 1]} {
+            set row $candidate
+        }
+    }
+    place_near $inverter $row [expr {[lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth]}]
+    $inverter setDoNotTouch 1
+    $wire setDoNotTouch 1
+    incr spine_inverters
+}
+puts "registers: $spine_inverters spine inverters placed beside their registers"
+
+# port registers
+# The P stage and the X-alarm registers of row 1 stand in the south strip,
+# under the tile pins that they feed. The registers of rows 2 to 4 stand in
+# the channel that their tile faces, spine A for row 2 and spine B for rows 3
+# and 4, under their tile pins, with their input buffers in the strip at the
+# same place. The strip could not hold every port with its buffer and
+# inverter and still leave the clock tree and the hold cells room beside the
+# registers, and the wire up to a spine gives the input part of the delay
+# that its hold needs. The sideways step from the lane order at the edge to
+# the tile's pin order is taken in the strip, by the wire from the port pin.
+# Each group spreads over the rows of its channel that the broadcast
+# registers left open.
 proc open_rows {candidates} {
     global taken
     set open {}
@@ -341,39 +379,46 @@ proc open_rows {candidates} {
     }
     return $open
 }
-set strip_rows [open_rows $rows]
-set spine_a_rows [open_rows $spine_rows]
+set channel_rows(1) [open_rows $rows]
+set channel_rows(2) [open_rows $spine_rows]
+set channel_rows(3) [open_rows $spine_b_rows]
 set registers {}
 foreach {first last} {0 31 32 63} {
-    set strip_names {}
-    set spine_names {}
-    for {set lane $first} {$lane <= $last} {incr lane} {
-        for {set bit [expr {50 * $lane}]} {$bit < 50 * $lane + 50} {incr bit} {
-            if {$lane % 4 == 1} {
-                lappend spine_names bundle_data$bit "instr_data\[$bit\]"
-            } else {
-                lappend strip_names bundle_data$bit "instr_data\[$bit\]"
-            }
-        }
-        lappend strip_names xalarm$lane "xalarm\[$lane\]"
+    foreach channel {1 2 3} {
+        set lane_names($channel) {}
     }
-    set used [place_group $strip_names $strip_rows {buffer register} [llength $strip_rows]]
-    place_group $spine_names $strip_rows {buffer} [llength $strip_rows]
-    set spine_used [place_group $spine_names $spine_a_rows {register} [llength $spine_a_rows]]
-    puts "registers: lanes $first to $last in $used rows of the strip and $spine_used rows of spine A"
-    lappend registers {*}[dict keys $strip_names] {*}[dict keys $spine_names]
+    set alarm_names {}
+    for {set lane $first} {$lane <= $last} {incr lane} {
+        set channel [expr {min($lane % 4 + 1, 3)}]
+        for {set bit [expr {50 * $lane}]} {$bit < 50 * $lane + 50} {incr bit} {
+            lappend lane_names($channel) bundle_data$bit "instr_data\[$bit\]"
+        }
+        lappend alarm_names xalarm$lane "xalarm\[$lane\]"
+    }
+    set used [place_group $lane_names(1) $channel_rows(1) {buffer register}]
+    foreach channel {2 3} {
+        place_group $lane_names($channel) $channel_rows(1) {buffer}
+        set channel_used($channel) [place_group $lane_names($channel) $channel_rows($channel) {register}]
+    }
+
+    # The alarm registers stand at their own pins, which reach past the tile
+    # pins at the column's ends, so they are placed apart from the bits
+    # above, whose spread follows the tile pins.
+    place_group $alarm_names $channel_rows(1) {register}
+    puts "registers: lanes $first to $last in $used rows of the strip, $channel_used(2) of spine A and $channel_used(3) of spine B"
+    foreach channel {1 2 3} {
+        lappend registers {*}[dict keys $lane_names($channel)]
+        lappend lane_names_all($channel) {*}$lane_names($channel)
+    }
+    lappend registers {*}[dict keys $alarm_names]
 }
 set names [list bundle_valid instr_valid]
 for {set bit 0} {$bit < 7} {incr bit} {
     lappend names bundle_step$bit "instr_step\[$bit\]"
 }
-place_group $names $strip_rows {buffer register}
+place_group $names $channel_rows(1) {buffer register}
 lappend registers {*}[dict keys $names]
 
-# Further cells that the floorplan places next to free sites.
-proc place_near {inst row x} {
-    place_cell $inst $row [free_site $row $x [[$inst getMaster] getWidth]]
-}
 set placed_cells {}
 
 # wires into the tiles
@@ -397,6 +442,16 @@ foreach register $registers {
     }
 }
 puts "registers: $held_wires wires into the tiles left without buffers"
+
+# The wire from a row-3 or row-4 port buffer to its register in spine B
+# crosses two tile rows, where no buffer can stand, so it is held too. Its
+# input is padded for hold on the port's own net, in the strip.
+set held_wires 0
+foreach {register pin} $lane_names_all(3) {
+    [[[port_buffer $port_register($register)] findITerm Y] getNet] setDoNotTouch 1
+    incr held_wires
+}
+puts "registers: $held_wires wires up to spine B left without buffers"
 
 # clock group wrappers
 # The group wrappers and the capture controller stand where spine A meets

@@ -61,13 +61,37 @@ foreach site [scan_flops $block] {
 }
 set free [lsort -integer -index 3 $free]
 
+# chain tails
+# Each chain ends on the free flop nearest its scan_out pin on the west edge,
+# so that the last wire is short in every mode. A long hop between two flops
+# is timed only in shift, at the shift period.
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set port($chain) [$block findBTerm "scan_out\[$chain\]"]
+    set to($chain) [centre_of [lindex [[lindex [$port($chain) getBPins] 0] getBoxes] 0]]
+    set best ""
+    set index 0
+    foreach site $free {
+        lassign $site inst x y
+        if {![first_stage $inst]} {
+            set cost [distance [list $x $y] $to($chain)]
+            if {$best eq "" || $cost < [lindex $best 1]} {
+                set best [list $index $cost]
+            }
+        }
+        incr index
+    }
+    set tail($chain) [lindex $free [lindex $best 0]]
+    set free [lreplace $free [lindex $best 0] [lindex $best 0]]
+}
+
 # The port registers of each tile column run along the strip, then along
-# spine A, in the order of their pins.
+# spine A, then along spine B, in the order of their pins.
 set middle [expr {([[[$block findInst u_tile0] getBBox] xMax] + [[[$block findInst u_tile4] getBBox] xMin]) / 2}]
 set strip_top [[[$block findInst u_tile0] getBBox] yMin]
+set spine_a_top [[[$block findInst u_tile1] getBBox] yMin]
 set fixed [lmap site $fixed {
     lassign $site inst x y
-    list $inst $x $y [expr {2 * ($x > $middle) + ($y > $strip_top)}]
+    list $inst $x $y [expr {3 * ($x > $middle) + ($y > $strip_top) + ($y > $spine_a_top)}]
 }]
 set fixed [lsort -integer -index 3 [lsort -integer -index 1 $fixed]]
 foreach kind {free fixed} {
@@ -85,8 +109,7 @@ foreach kind {free fixed} {
 for {set chain 0} {$chain < $chains} {incr chain} {
     set tile [$block findInst "u_tile[expr {$chain / 4}]"]
     set tile_out($chain) [$tile findITerm "scan_out\[[expr {$chain % 4}]\]"]
-    set port($chain) [$block findBTerm "scan_out\[$chain\]"]
-    set to($chain) [centre_of [lindex [[lindex [$port($chain) getBPins] 0] getBoxes] 0]]
+    set to($chain) [lrange $tail($chain) 1 2]
     set fixed_run($chain) [lmap site $fixed_pieces($chain) {lindex $site 0}]
     set from($chain) [lrange [lindex $fixed_pieces($chain) end] 1 2]
 }
@@ -115,16 +138,7 @@ foreach entry [lsort -integer -index 2 $costs] {
         set flops [lreverse $flops]
     }
 
-    # A chain that ended on a synchronizer's first stage would put an
-    # asynchronous pin's capture on scan_out, so the last other flop of the
-    # run moves to its end.
-    set index [expr {[llength $flops] - 1}]
-    while {$index > 0 && [first_stage [lindex $flops $index]]} {
-        incr index -1
-    }
-    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
-
-    set flops [concat $fixed_run($chain) $flops]
+    set flops [concat $fixed_run($chain) $flops [list [lindex $tail($chain) 0]]]
     stitch_chain $block [output_net $block $tile_out($chain)] $flops $port($chain)
 
     # The hop from the last port register to the free flops gets a buffer
