@@ -21,9 +21,20 @@ report_scenes route
 # router wires them again from the incremental global routes.
 set setup_missed [expr {[worst_of_scenes -max] < 0}]
 set hold_missed [expr {[worst_of_scenes -min] < 0}]
-puts "eco: setup missed $setup_missed, hold missed $hold_missed"
-if {$setup_missed || $hold_missed} {
+set limits_missed 0
+if {[info exists electrical_repair_after_route]} {
+    with_scan_enable_free {
+        set limits_missed [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    }
+}
+puts "eco: setup missed $setup_missed, hold missed $hold_missed, $limits_missed slew and load misses to repair"
+if {$setup_missed || $hold_missed || $limits_missed > 0} {
     global_route -start_incremental
+    if {$limits_missed > 0} {
+        with_scan_enable_free {
+            repair_design
+        }
+    }
     if {$setup_missed} {
         repair_timing -setup -few_cells
     }

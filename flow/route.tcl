@@ -24,11 +24,17 @@ estimate_parasitics -global_routing
 report_scenes global_route
 
 # setup and hold on the global routes
+# A level that sets electrical_repair_after_route leaves slew and load to the
+# ECO stage. On the top's global routes the repair took about 5,600 buffers
+# for wires over the tiles, which the channels could not route, while its
+# tree stage had a clean electrical report.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin [lindex $hold_margins 1]
-with_scan_enable_free {
-    repair_design
+if {![info exists electrical_repair_after_route]} {
+    with_scan_enable_free {
+        repair_design
+    }
 }
 detailed_placement
 check_placement -verbose
