@@ -31,6 +31,57 @@ puts "eco: setup missed $setup_missed, hold missed $hold_missed, $limits_missed 
 if {$setup_missed || $hold_missed || $limits_missed > 0} {
     global_route -start_incremental
     if {$limits_missed > 0} {
+        # The repair leaves alone the wires that the floorplan holds without
+        # buffers, so the driver of each one whose slew misses takes the next
+        # size up, twice at most. A wire that still misses is freed, so that the
+        # repair can buffer it.
+        set larger {
+            BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+            HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R
+            INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R INVx3_ASAP7_75t_R
+            INVx3_ASAP7_75t_R INVx4_ASAP7_75t_R INVx4_ASAP7_75t_R INVx6_ASAP7_75t_R
+            INVx6_ASAP7_75t_R INVx8_ASAP7_75t_R
+        }
+        set slew_limit [expr {0.9 * 320.0}]
+        set resized 0
+        set released 0
+        for {set round 0} {$round < 3} {incr round} {
+            set changed 0
+            foreach net [[ord::get_db_block] getNets] {
+                if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set driver ""
+                set worst 0.0
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    } else {
+                        set pin [get_pins -quiet [$iterm getName]]
+                        if {$pin ne ""} {
+                            set worst [expr {max($worst, [get_property $pin slew_max])}]
+                        }
+                    }
+                }
+                set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+                if {$worst > $slew_limit && $round == 2} {
+                    $net setDoNotTouch 0
+                    incr released
+                } elseif {$worst > $slew_limit && [dict exists $larger $master]} {
+                    set held [$driver isDoNotTouch]
+                    $driver setDoNotTouch 0
+                    $driver swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+                    $driver setDoNotTouch $held
+                    $driver setPlacementStatus PLACED
+                    incr changed
+                }
+            }
+            incr resized $changed
+            if {$changed == 0} {
+                break
+            }
+        }
+        puts "eco: $resized drivers of held wires sized up, $released wires freed for buffers"
         with_scan_enable_free {
             repair_design
         }
