@@ -38,15 +38,21 @@ Top outline
 -----------
 
 The die is 380.70 x 190.35 um (2:1). The height binds: an 8.10-um south
-strip, four rows of 42.93 um and spines of 5.13 um. Four banks, two tiles, the
-log and the channels need 366.37 um of width, and the 14.3 um that the 2:1
-ratio adds goes to the west strip and the two bank channels (8.78, 8.78 and
-8.69 um). The banks stand 11.86 and 11.89 um from the south and north edges.
-In rows 2 to 4 the gap between the tile columns is 10.10 um and the east margin
-10.21 um, after column 1 moves 9.5 um west. Every channel is within 12 um.
+strip, four rows of 42.93 um and spines of 5.13 um. Four banks, two tiles and
+the minimum channels need 350.65 um of width. Of the 30.05 um that the 2:1
+ratio adds, the bank-to-tile channel and the gap between the columns take
+7.5 um each first, and the rest goes to the west strip, the channel between
+the bank pairs and the east margin (9.02, 9.02 and 5.89 um after the grid
+snap). The bank-to-tile channel is then 11.24 um and the gap between the
+columns 11.39 um. The log stands at the west end of row 4 across a 4.97-um
+channel from bank 3, so row 4 of column 0 stands 11.66 um east of the rows
+below it (a 1.21-um gap beside the log) and row 4 of column 1 1.30 um east.
+The banks stand 11.86 and 11.89 um from the south and north edges. Every
+channel is within 12 um.
 
-The tile can grow to about 133.8 um wide (+6.6% of synthesized area) before
-the die passes 381.2 um. Only 0.25 um of height is left.
+Only 0.25 um of height is left, so a taller tile moves the outline. Row 4 of
+column 0 ends 1.03 um short of column 1 in row 4, so a wider tile must take
+its width from the channels of the bank column or the east margin.
 
 The picture of the placed top is runs/xpc_top_placed.png, made by
 ``make image-top``.

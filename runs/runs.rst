@@ -178,3 +178,33 @@ um\ :sup:`2`. A dash means that the run did not measure the figure.
      - 22,604 markers
      - 522 shorts
      - 5,404.2 (top's own cells)
+   * - top clock tree and route, log beside the banks (runs/xpc_top_backend.rst)
+     - e497455
+     - top
+     - GDS, routed clean
+     - +23.7 (flow, final)
+     - 0
+     - +10.0
+     - 0 edges after repair (1 before)
+     - 0 router violations
+     - 4,977.6 (top's own cells)
+   * - tile sign-off, fifth run, SIGNOFF PASS (runs/xpc_top_backend.rst)
+     - e497455
+     - tile
+     - sign-off
+     - +33.1
+     - 0
+     - +9.9
+     - 0
+     - pass
+     - 3,211.2
+   * - top, third full sign-off run on the clean route (runs/xpc_top_backend.rst)
+     - e497455
+     - top
+     - sign-off, two items open
+     - +28.4 (func, capture, bist)
+     - 0
+     - +3.7 (shift, FF)
+     - 0
+     - pass
+     - 4,977.8 (top's own cells)

@@ -17,3 +17,21 @@ xpc_tile,setup_slack_ns,0.033081
 xpc_tile,synth_cells,15304
 xpc_tile,timed_endpoints,22377
 xpc_tile,wire_length_um,184906
+xpc_top,bench_cycles,4119
+xpc_top,bench_evals_per_cycle,64
+xpc_top,bench_events_per_cycle,2
+xpc_top,bench_shift_end_ns,8384.02
+xpc_top,bench_shift_filled_ns,4049.85
+xpc_top,cell_area_um2,4977.8
+xpc_top,core_area_um2,72004.4
+xpc_top,die_area_um2,72466.2
+xpc_top,excepted_endpoints,7400
+xpc_top,exceptions,19
+xpc_top,hold_slack_ns,0.003661
+xpc_top,max_delays_ns,6.22557
+xpc_top,period_ns,0.888889
+xpc_top,power_mw,93.2819
+xpc_top,setup_slack_ns,0.028358
+xpc_top,synth_cells,19156
+xpc_top,timed_endpoints,77482
+xpc_top,wire_length_um,612760

@@ -382,3 +382,195 @@ SRAMs in 20,478 core cycles). ``make check-chains-top`` reads 0.26% between
 the longest and the shortest chain and ``make check-cells-top`` SLVT 1.8% of
 191,352 cells and hold buffers 4.65% of the cell area. The flat timing was
 not run on this layout, which has no parasitics for four open nets.
+
+Clean route of the top
+----------------------
+
+The route guides of the tree stage were sorted again by the net that each
+wire serves, this time following repair buffers back to their root driver.
+Three loads stood out beyond the room that the strip and the spines have:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - where it came from
+     - fix
+   * - about 57 tracks of the south strip, 40 of spine A and 25 of spine B
+       across column 0
+     - the log's 139 wires between the log in row 1 and the log queue, host
+       and BIST logic beside the banks (its 64 read bits ran to the host
+       read path at the west edge)
+     - the log stands at the west end of row 4, pins facing bank 3 across a
+       5-um channel (88dd5d3, review cases L1 to L3)
+   * - about 40 further tracks of the strip over column 1
+     - the pins of column 1 lay under row 1, 9.5 um east of rows 2 to 4
+     - with the log gone from row 1 the rows line up; each column's pins
+       move east by the median step to their tile pins (5.95 and 2.62 um)
+   * - about 40 tracks of every channel per column, and 2,600 hold cells
+       up to 10 um from their registers
+     - the strip at about 78% with every port but row 2, so the hold repair
+       padded the inputs far from their registers and the wires zigzagged;
+       the inverters that drive the broadcast copies had gone to the
+       channels beside the columns and pulled their wires along spine B
+     - the registers of rows 3 and 4 stand in spine B with a held M7 wire
+       from a BUFx2 in the strip; port cells stand as near their tile pin as
+       the rows allow; the spine inverters (INVx4) stand beside their
+       registers, held (96627e9)
+
+The chains now end on the flop nearest their ``scan_out`` pin, so none ends
+in the middle of the die as chain 23 did in the second run.
+
+Each step was judged at the global route of the tree-stage database, run
+alone with the overflow allowed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - gcell edges short
+     - tree stage
+   * - 6f944a5 (second full run)
+     - 1,685
+     - setup +65.0 ps, hold +9.5 ps, 3,242 hold cells
+   * - log at the west end of row 4
+     - 466
+     - setup +54.0 ps, hold +9.7 ps
+   * - pins moved by the median step
+     - 7
+     - setup +91.9 ps, hold +10.0 ps
+   * - chains ending at their pins
+     - 17
+     - setup +61.4 ps, hold +10.0 ps
+   * - port cells at the die pin instead of the tile pin (tried, taken out)
+     - 565
+     - the step moved to the held wires of rows 3 and 4, which the router
+       took through spine A
+   * - rows 3 and 4 in spine B, BUFx4f input buffers
+     - 31,653, then 35 once the chain order followed spine B
+     - 4,627 hold cells, 7.3% of the top's own area
+   * - BUFx2 input buffers for rows 3 and 4
+     - 51
+     - setup +39.6 ps, hold +8.4 ps, 2,949 hold cells (HB4xp67 gave 514 ps
+       of slew and -34 ps of setup)
+   * - spine inverters beside their registers, held
+     - 6
+     - setup +32.0 ps, hold +10.1 ps
+   * - delay-cell gap only beside the strip's port cells
+     - 1
+     - setup +40.2 ps, hold +10.0 ps, 2,078 hold cells
+
+The route stage then met its first global route, but its electrical repair
+on the global routes' parasitics put 5,566 buffers on wires over the tiles
+(3,552 nets flagged for sharper edges, 1,076 long wires, against 84 buffers
+at the tree stage), and the incremental global route failed for congestion.
+That repair now waits for the extracted wires of the ECO stage (2569d5e).
+With it, the incremental global route ended with no edge short, and the
+detailed router reached 0 violations in its seventh iteration, with no
+antenna violation. Extracted route stage: setup +17.4 ps, hold -2.7 ps in
+shift at the slow corner.
+
+The ECO stage found one hold miss and 278 pins over slew or load, most on
+the held wires. The drivers of 223 held wires took the next size, two wires
+that still missed were freed for buffers, and the repair and the router
+closed the rest (e497455). Final stage of the flow: setup +23.7 ps, hold
++10.0 ps in every mode, a clean electrical report, 6,104 hold cells
+(369.6 um\ :sup:`2`, 7.43% of the top's own cell area).
+
+Sizing for 80% or 85% of the slew limit instead of 90%, and a second ECO
+round on the extracted wires, were tried to cover the two pins that the
+sign-off run below reads at 0.329 ns. Each rerouted a few hundred nets, and
+the router then detoured others (a scan hop of 41 fF, 665 ps of slew at one
+register, -53 ps of setup), so they were not taken.
+
+Third full run of the top, on the clean route
+---------------------------------------------
+
+``signoff run signoff/xpc_top.toml -j 4 --record`` judged the layout of
+e497455 in every mode in 58 minutes and ended ``SIGNOFF FAIL``. Its lines are
+in runs/excerpts/xpc_top_signoff_third.txt. Every item that failed outright
+was a row of signoff/pending under which the run found nothing to fail
+(routing, drc, lvs, parasitics, slack, record), and those rows are gone. Two
+items stay open with small misses. The tile's own run on the same tile
+layout (``signoff run signoff/xpc_tile.toml -j 3``) gave ``SIGNOFF PASS``
+again with the same figures as its recorded run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - second run (6f944a5, dirty route)
+     - third run (e497455, clean route)
+   * - router violations after detailed route
+     - 22,604
+     - 0
+   * - LVS shorts, opens
+     - 522, 2
+     - 0, 0 (pass)
+   * - DRC
+     - spacing rules of the dirty route
+     - pass (258 rules; markers only in rules that stock blocks break too)
+   * - parasitics
+     - 4 open nets
+     - pass
+   * - setup, worst
+     - -256.5 ps (capture, chain 23 to ``scan_out[23]``)
+     - +28.4 ps at an instruction input (func, capture and bist at SS)
+   * - hold, worst
+     - -16.1 ps (shift, FF)
+     - +3.7 ps at an instruction input (shift, FF)
+   * - clock slew at typical
+     - 83.3 ps on 63 registers
+     - 65.1 ps on one register, ``u_ports.bundle_data[510]`` (limit 60)
+   * - slew, slow corner
+     - 558 pins, 0.54 ns
+     - 2 pins, 0.3292 ns at ``u_ports.bundle_data[2311]`` and ``[951]`` D
+       (limit 0.32)
+   * - power, functional workload
+     - 93.7 mW
+     - 93.3 mW
+   * - static drop, functional (top share 1.2%)
+     - 0.956% VDD, 1.032% VSS
+     - 0.818% VDD, 0.942% VSS
+   * - static drop, shift workload
+     - 1.008% VDD, 0.953% VSS
+     - 0.971% VDD, 1.056% VSS (76.8 mW, ``--only power,ir`` of
+       signoff/xpc_top.shift_power.toml)
+   * - mutants, coverage, gatesim, bench, equiv, rtl, crossings, levels
+     - pass
+     - pass (survivor: the counter that needs 2^24 bundles)
+
+The two slew misses lie at the end of held M7 wires from a BUFx2 port buffer
+in the strip to its register in spine B. The flow's extraction reads 0.286
+ns there, under the 90% that the ECO sizes for, and sign-off's reads 15%
+more. The clock slew miss is one leaf of the register tree in the strip.
+Both want a targeted change on the routed database, and so does the flat
+timing below.
+
+The own checks on the final netlists of this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-scan-top``
+     - PASS, 32 chains of 1,138 to 1,141 flops intact over 1,397 shifts, two
+       capture pulses in every group and none on the host clock
+   * - ``make check-bist-top``
+     - PASS, March C- on all five SRAMs in 20,478 core cycles
+   * - ``make check-chains-top``
+     - PASS, 0.26% between the longest and the shortest chain
+   * - ``make check-cells-top``
+     - PASS, SLVT 1.2% of 188,146 cells, hold buffers 4.99% of the cell area
+   * - ``make check-floorplan-top``
+     - PASS, widest channel 11.89 um
+   * - ``make check-fourstate``
+     - PASS
+   * - ``make check-flat-timing``
+     - FAIL, 6 of 8 sessions pass with the top's and the tiles' parasitics.
+       Capture fails at SS (-542.9 ps) and FF (-83.5 ps) on ``fabric_rst_n``
+       into host-side registers under the crossing bound, which the capture
+       pulses leave unclocked, and it counts 60 host pins without a budget in
+       that mode. Paths across the tiles meet setup (+89.5 ps) and hold
+       (+36.7 ps) in every session.
