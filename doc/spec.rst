@@ -149,6 +149,49 @@ handshake). Both halves reset to the idle state, and the host side watches
 its own synchronized copy of the core reset, so a reset of either side alone
 never leaves a transfer waiting or a stale acknowledge behind.
 
+Size
+~~~~
+
+The first estimate put the placed block at about 223,000 cells, with about
+26,000 cells in each tile. The tile synthesizes to 15,304 cells at
+ENTRIES = 128, 3,638 of them registers, because the operand reads map onto
+multi-input cells at about 0.8 cells per mux input instead of one two-input
+mux each. ENTRIES is at the top of its accepted range of 96 to 128 and every
+unit has its full function, so the estimate was corrected to the sizes below.
+No logic was added to reach a size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - placed cells
+     - cell limit
+   * - ``xpc_tile``, each copy
+     - 15,304
+     - 19,315
+     - 31,000
+   * - top's own logic
+     - 19,156
+     - 33,626
+     - 30,000
+   * - top with its eight tiles
+     - 141,588
+     - 188,146
+     -
+
+The cell limits are the specification's and apply to the synthesized
+netlists. The tile's limit is about twice its corrected planned size, and the
+top's counts its own logic without the tiles.
+
+The synthesized counts are those of runs/signoff.csv, and the synthesis logs
+of the build at commit e8d9538 give the same (build/xpc_tile/synth/synth.log,
+build/xpc_top/synth/figures.txt). The top's count leaves out its 13 macros,
+the eight tiles and five SRAMs. The placed counts are the standard cells of
+the final DEFs of that build, whose layout is that of e497455, without taps or
+fillers, as ``make check-cells-top`` counts them. They include the scan flops,
+the clock trees and the port, repair and hold buffers.
+
 Clocks and modes
 ----------------
 
@@ -258,7 +301,7 @@ Floorplan
      - 16.72 x 42.0, pins on M4
      - 1
    * - tile
-     - set from the synthesized area at 52% utilization
+     - 126.41 x 42.93, from the scan netlist and taps at 52% utilization
      - 8
 
 The banks stand upright in a column on the west side, in two back-to-back
@@ -332,6 +375,77 @@ has no room for them beside the port registers.
 The measured sizes and the outline derived from them are in
 runs/floorplan.rst, and the layout runs of the top in runs/xpc_top_backend.rst.
 
+Tile utilization
+~~~~~~~~~~~~~~~~
+
+Utilization is the area of the tile's standard cells over its core area
+(125.874 x 42.12 um, 5,301.8 um\ :sup:`2`). The 707 taps (20.6 um\ :sup:`2`)
+count as cells and fillers do not, as in the flow's "Design area" lines. The
+floorplan sizes the core so that the synthesized netlist and the taps fill 52%
+of it, with each of the 3,638 flops counted at the area of its scan twin. The
+budget of 52% applies at that stage. The cell area of runs/signoff.csv leaves
+the taps out, which gives the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - cell area (um\ :sup:`2`)
+     - hold cells
+     - utilization
+     - without taps
+   * - synthesized netlist
+     - 15,304
+     - 2,468.7
+     - 0
+     - 47.0%
+     - 46.6%
+   * - scan netlist at the floorplan
+     - 15,304
+     - 2,733.9
+     - 0
+     - 52.0%
+     - 51.6%
+   * - placed
+     - 16,860
+     - 2,844.9
+     - 0
+     - 54.0%
+     - 53.7%
+   * - clock tree and hold repair
+     - 19,137
+     - 3,173.0
+     - 1,506
+     - 60.2%
+     - 59.8%
+   * - routed
+     - 19,315
+     - 3,211.2
+     - 1,684
+     - 61.0%
+     - 60.6%
+   * - ECO and final
+     - 19,315
+     - 3,211.2
+     - 1,684
+     - 61.0%
+     - 60.6%
+
+Every stage after the floorplan adds cells to the same core. The repair in
+placement adds 1,556 cells (111.1 um\ :sup:`2`), nearly all buffers. The
+clock-tree stage adds the tree (382 buffers, 100.9 um\ :sup:`2`), buffers on
+542 inputs and 39 outputs (42.4 um\ :sup:`2`), 1,506 hold buffers
+(123.6 um\ :sup:`2`) and 61.2 um\ :sup:`2` of timing repair and sizing. The
+hold repair on the global routes adds 178 more hold buffers, which with
+sizing take 38.1 um\ :sup:`2`. The ECO stage finds nothing to repair, and the
+final stage adds only fillers (73,815 cells, 2,070.0 um\ :sup:`2`).
+
+The figures come from the tile's stage databases and logs of the build at
+commit e8d9538 (``build/xpc_tile/*/xpc_tile.log``), which was made from the
+committed flow. The routed cell area equals the 3,211.2 um\ :sup:`2` of
+runs/signoff.csv.
+
 Power
 -----
 
@@ -344,8 +458,9 @@ M7 runs over them too. The tile's grid
 uses M1 to M6.
 
 The drop limit is 3% at 1.25 times the heavier workload, which is 2.4% at the
-simulated load. The two levels' drops add, so each gets 1.2% (7.6 mV of
-0.63 V): the tile's from its M6 pins, the top's from the bumps to those pins.
+simulated load. The two levels' drops add, so each gets 1.2%: the tile's from
+its M6 pins, the top's from the bumps to those pins. The drop is analysed at
+the typical corner's 0.70 V, where 1.2% is 8.4 mV.
 The SRAMs count 4 mW per bank and 1.5 mW for the log. Drop is analysed for the
 functional workload (every lane on random tables) and for shift at 300 MHz
 with random fill, which toggles about half of the flops every shift cycle.
@@ -375,7 +490,7 @@ Budgets
    * - SLVT cells
      - at most 28% of cells
    * - tile utilization
-     - 52%
+     - 52% at the floorplan, taps included
    * - top channels
      - at most 12 um wide
    * - scan chains

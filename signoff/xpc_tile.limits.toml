@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 31000
 
 [limits]
 ir_drop_pct = 1.2
@@ -20,3 +20,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 3.33334
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"
+max = 5427.0

@@ -74,3 +74,7 @@ min = 64
 [[goal]]
 figure = "bench_events_per_cycle"
 min = 2
+
+[[goal]]
+figure = "die_area_um2"
+max = 72466.3
