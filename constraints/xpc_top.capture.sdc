@@ -5,17 +5,25 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] xpc_top.at_speed.sdc]
 
-# The capture pulses hold the fabric clock off, so the fabric reset pin and the
-# chains that end in the fabric domain reach no clocked register in this mode.
-# They get budgets against the core clock, as the other pins of the mode do.
+# fabric domain
+# The capture controller pulses the core clock alone. The fabric clock's
+# wrapper is enabled by test_mode low, so its gate stays shut through capture
+# and every fabric-domain register holds what shift left in it. The host pins
+# keep their budgets on fabric_clk, but no register behind them is clocked, so
+# they carry nothing in this mode, and neither do the chains that end in the
+# fabric domain nor the request synchronizer, whose only source is a held
+# register.
+#
+# The fabric reset pin reaches only fabric-domain registers, and through the
+# responder's gates the host outputs. With its synchronizer bypassed it is a
+# static pin that the tester holds, bounded like the other asynchronous pins
+# by the common constraints. Its way to the host outputs has no register, and
+# the tester does not strobe those outputs in capture, so it is not timed.
+set_false_path -from [get_ports fabric_rst_n] -to [get_ports ahb_* -filter "direction == output"]
+
+# scan outputs
+# The other output pins of the mode are budgeted on the core clock, so the
+# scan outputs take the X-alarm outputs' budget.
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 400 [get_ports fabric_rst_n]
-set_input_delay {*}$outside -min 0 [get_ports fabric_rst_n]
 set_output_delay {*}$outside -max 445 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-
-# The fabric clock is held off in capture, so the host pins carry no transfer.
-# Test mode bypasses the reset synchronizer, which leaves the fabric reset pin
-# a way through the responder's gates to these pins without a register. That
-# way carries nothing in this mode and is not timed.
-set_false_path -from [get_ports fabric_rst_n] -to [get_ports ahb_* -filter "direction == output"]

@@ -243,6 +243,65 @@ proc clock_held {instance} {
     return 0
 }
 
+# An endpoint whose every startpoint is a register that the mode does not
+# clock sees no transition in that mode, such as the fabric domain's
+# outputs in capture. These are counted apart.
+proc launched_by_held {pin} {
+    set work [list $pin]
+    set seen [dict create]
+    while {[llength $work]} {
+        set work [lassign $work sink]
+        foreach net [get_nets -quiet -of_objects $sink] {
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set name [get_full_name $driver]
+                if {[dict exists $seen $name]} {
+                    continue
+                }
+                dict set seen $name 1
+                if {[dict size $seen] > 5000} {
+                    return 0
+                }
+                set cell [get_cells -of_objects $driver]
+                if {[get_property $cell is_hierarchical]} {
+                    continue
+                }
+                if {[clock_pin_of $cell] ne ""} {
+                    if {![clock_held $cell]} {
+                        return 0
+                    }
+                    continue
+                }
+                lappend work {*}[get_pins -quiet -of_objects $cell -filter "direction == input"]
+            }
+        }
+        foreach net [get_nets -quiet -of_objects $sink] {
+            foreach port [get_ports -quiet -of_objects $net -filter "direction == input"] {
+                if {![path_removed $port $pin]} {
+                    return 0
+                }
+            }
+        }
+    }
+    expr {[dict size $seen] > 0}
+}
+
+# an input pin whose every path to the endpoint an exception removes
+proc path_removed {port pin} {
+    expr {[llength [find_timing_paths -from $port -to $pin -unconstrained -group_path_count 1]] == 0}
+}
+
+proc clock_pin_of {instance} {
+    set cell [get_property $instance ref_name]
+    foreach pin [get_pins -quiet -of_objects $instance -filter "direction == input"] {
+        set library_pin [lindex [get_lib_pins -quiet */$cell/[get_property $pin lib_pin_name]] 0]
+        if {[llength $library_pin] && [get_property $library_pin is_clock]} {
+            return $pin
+        }
+    }
+    return ""
+}
+set held_sources 0
+
 with_output_to_variable setup_text {
     check_setup -verbose
 }
@@ -282,6 +341,11 @@ foreach line [split $setup_text "\n"] {
         incr excused_gaps
         continue
     }
+    if {$section eq "endpoints" && [launched_by_held $object]} {
+        puts "held source: $name"
+        incr held_sources
+        continue
+    }
     dict lappend gaps $section $name
 }
 dict for {section names} $gaps {
@@ -289,7 +353,7 @@ dict for {section names} $gaps {
         puts "[dict get {endpoints unconstrained clocks unclocked} $section]: $name"
     }
 }
-puts "constraint gaps: [llength [concat {*}[dict values $gaps]]] listed, $excused_gaps excused"
+puts "constraint gaps: [llength [concat {*}[dict values $gaps]]] listed, $excused_gaps excused, $held_sources from held registers alone"
 if {[dict exists $gaps endpoints]} {
     lappend faults "[llength [dict get $gaps endpoints]] unconstrained endpoints"
 }
@@ -333,6 +397,27 @@ foreach {side name} {max setup min hold} {
     lappend crossing "$name $worst ps"
 }
 lappend figures "across the tiles [join $crossing { and }]"
+
+# hold inside one tile
+# The tiles are signed off alone, and the hierarchy can read their own paths
+# worse. The worst of the 1,000 worst hold paths that start and end in one
+# copy is given.
+set inside none
+foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_full_name [get_property $end startpoint]]
+    set finish [get_full_name [get_property $end endpoint]]
+    if {[regexp {^(u_tile[0-7])/} $start -> copy] && [string match "$copy/*" $finish]} {
+        set slack [get_property $end slack]
+        if {[finite $slack] && ($inside eq "none" || $slack < $inside)} {
+            set inside [format %.1f $slack]
+        }
+    }
+}
+puts "hold inside one tile: worst slack $inside ps"
+lappend figures "hold inside one tile $inside ps"
+if {[string is double -strict $inside] && $inside < 0} {
+    lappend faults "hold fails inside a tile"
+}
 
 # worst paths
 report_checks -path_delay min_max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $paths_report
