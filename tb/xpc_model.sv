@@ -235,6 +235,17 @@ package xpc_model_pkg;
       for (int h = 0; h < HISTORY; h++) history[h] = '{value: count, status: 10'd1, busy: 1'b0};
     endfunction
 
+    // Every register at one leaves each counter one count below its wrap, with valid bundles still
+    // in the port and tick registers. The model counts a bundle where it is sampled, so it takes
+    // those counts at once, two for the bundle counter and one step-0 bundle for the emulated cycle.
+    function void power_up_at_ones();
+      count[CNT_CYCLES] = '1;
+      count[CNT_EMULATED] = 32'hFFFF_FFFF + 32'd1;
+      count[CNT_EVALS] = {26'h3FF_FFFF + 26'd2, 6'd0};
+      count[CNT_EVALS_DONE] = count[CNT_EVALS];
+      for (int h = 0; h < HISTORY; h++) history[h].value = count;
+    endfunction
+
     function xpc_model clone();
       xpc_model copy;
       copy = new this;
@@ -683,7 +694,8 @@ package xpc_model_pkg;
     function bit snapshot_ok(int which, bit [31:0] value);
       if (!snapshot_known) return 1;
       foreach (snapshot[i]) begin
-        if (value >= snapshot[i].low[which] && value <= snapshot[i].high[which]) return 1;
+        // unsigned distances, so that a range across the wrap still holds
+        if (value - snapshot[i].low[which] <= snapshot[i].high[which] - snapshot[i].low[which]) return 1;
       end
       return 0;
     endfunction

@@ -329,6 +329,7 @@ module xpc_top_tb;
   bit [3199:0] held_data;
   bit reset_seen;
   bit fabric_reset_seen;
+  bit power_up;
 
   function automatic bit [7:0] random_select();
     int draw;
@@ -366,7 +367,7 @@ module xpc_top_tb;
 
   function automatic void next_bundle();
     xpc_bundle_t bundle;
-    if (!reset_seen || core_high_edges < 2) begin
+    if (!power_up && (!reset_seen || core_high_edges < 2)) begin
       // bundles sampled before the reset has passed its synchronizer must be ignored
       drive_valid = 1;
       drive_step = 7'($urandom);
@@ -418,6 +419,9 @@ module xpc_top_tb;
         fork_open = 0;
         fork_closing = 0;
       end
+    end else if (power_up) begin
+      // before the first core reset only the counters are modelled
+      if (core_live) tick_models(core_edge, drive_valid, drive_step, drive_data);
     end else if (reset_seen && core_high_edges >= 3) begin
       if (!core_live) begin
         models.delete();
@@ -582,6 +586,10 @@ module xpc_top_tb;
         ahb_hwrite = 1'($urandom);
       end
       #0.01;
+      // an idle cycle gets an OKAY with no wait state
+      if (data_index < 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+        fail($sformatf("hreadyout %b hresp %b after an idle cycle", ahb_hreadyout, ahb_hresp));
+      end
       if (ahb_hreadyout === 1'b1) begin
         if (data_index >= 0) begin
           ahb_list[data_index].rdata = ahb_hrdata;
@@ -1075,6 +1083,7 @@ module xpc_top_tb;
     model_hold = 0;
     reset_seen = 0;
     fabric_reset_seen = 0;
+    power_up = 0;
     addresses_sampled = 0;
     noise_data = '0;
     for (int l = 0; l < LANES; l++) noise_data[50 * l +: 50] = {2'b11, 48'({$urandom, $urandom})};

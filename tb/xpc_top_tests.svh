@@ -429,8 +429,55 @@
     stream_on = 0;
   endtask
 
+  // never written, so it shows how the simulator filled the registers
+  logic [31:0] fill_witness;
+
+  task automatic power_up_reads();
+    ahb_list.delete();
+    add_read(ADDR_CYCLE);
+    add_write(ADDR_CONTROL, CMD_SNAPSHOT);
+    add_read(ADDR_SNAP + 17'(4 * CNT_CYCLES));
+    add_read(ADDR_SNAP + 17'(4 * CNT_EVALS));
+    host();
+    $display("power-up counters: CYCLE %08x, SNAP_CYCLES %08x, SNAP_EVALS %08x", ahb_list[0].rdata, ahb_list[2].rdata,
+             ahb_list[3].rdata);
+  endtask
+
+  // The top chunk of the bundle counter first steps after 2^24 bundles, far beyond any run, and the
+  // bench may not reach into the design to load a counter. Registers that power up at one hold each
+  // counter one count below its wrap, and the valid flags at one carry it across in the first two
+  // edges. The host run therefore starts with every register at one (+verilator+rand+reset+1),
+  // resets only the fabric side, and checks the counters read over AHB-Lite against a model that
+  // starts from the same state, then again past the next carry. The netlists do the same from their
+  // all-ones start. Any other start leaves the counters undefined until the first core reset, so the
+  // check is skipped with a note.
+  task automatic check_power_up_counters();
+    xpc_model model;
+    if (fill_witness !== '1) begin
+      $display("power-up counters not checked: the registers did not start at one");
+      return;
+    end
+    core_rst_n = 1;
+    model = new(1);
+    model.power_up_at_ones();
+    models.push_back(model);
+    core_live = 1;
+    power_up = 1;
+    reset_pulse(0, 1, RESET_NS);
+    core_cycles(20);
+    power_up_reads();
+
+    // the first step-0 bundles, then past the first carry out of the low chunk
+    for (int s = 0; s < 300; s++) push_bundle(7'(s % ENTRIES), '0);
+    wait_directed();
+    core_cycles(8);
+    power_up_reads();
+    power_up = 0;
+  endtask
+
   task automatic test_host();
     longint length;
+    check_power_up_counters();
     initial_reset();
     wait_not_busy();
 
