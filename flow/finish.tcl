@@ -1,5 +1,5 @@
 source flow/corners.tcl
-load_stage eco
+load_stage last_eco
 set ::clock_tree_built 1
 load_timing
 load_shift_mode

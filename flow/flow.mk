@@ -45,7 +45,8 @@ $(eval $(call flow_stage,xpc_tile,route,flow/route.tcl,$(TILE_TIMING),$(TILE_BUI
 $(eval $(call flow_stage,xpc_tile,eco,flow/eco.tcl,$(TILE_TIMING),$(TILE_BUILD)/route/xpc_tile.odb))
 
 # final database, DEF, netlist and SPEF
-$(eval $(call flow_stage,xpc_tile,final,flow/finish.tcl,$(TILE_TIMING),$(TILE_BUILD)/eco/xpc_tile.odb))
+$(eval $(call flow_stage,xpc_tile,last_eco,flow/last_eco.tcl,$(TILE_TIMING),$(TILE_BUILD)/eco/xpc_tile.odb))
+$(eval $(call flow_stage,xpc_tile,final,flow/finish.tcl,$(TILE_TIMING),$(TILE_BUILD)/last_eco/xpc_tile.odb))
 
 $(TILE_BUILD)/final/gds.sha: FORCE $(TILE_BUILD)/final/xpc_tile.odb
 	$(call stamp,flow/gds.py $(TILE_BUILD)/final/xpc_tile.def,gds)
@@ -90,7 +91,7 @@ $(eval $(call flow_stage,xpc_top,registers,flow/top/registers.tcl,$(TOP_SOURCES)
 $(eval $(call flow_stage,xpc_top,place,flow/place.tcl,$(TOP_SOURCES) flow/stitch.tcl flow/top/stitch.tcl $(TOP_TIMING),$(TOP_BUILD)/registers/xpc_top.odb))
 
 # Every stage of the top reads the tile's views, so they are built first.
-$(foreach stage,floorplan pins grid scan registers place cts route eco final,$(TOP_BUILD)/$(stage)/inputs.sha): $(TILE_VIEWS)
+$(foreach stage,floorplan pins grid scan registers place cts route eco last_eco final,$(TOP_BUILD)/$(stage)/inputs.sha): $(TILE_VIEWS)
 
 # top back end
 FLOW_TARGETS += gds-top
@@ -98,7 +99,8 @@ FLOW_TARGETS += gds-top
 $(eval $(call flow_stage,xpc_top,cts,flow/cts.tcl,$(TOP_TIMING),$(TOP_BUILD)/place/xpc_top.odb))
 $(eval $(call flow_stage,xpc_top,route,flow/route.tcl,$(TOP_TIMING),$(TOP_BUILD)/cts/xpc_top.odb))
 $(eval $(call flow_stage,xpc_top,eco,flow/eco.tcl,$(TOP_TIMING),$(TOP_BUILD)/route/xpc_top.odb))
-$(eval $(call flow_stage,xpc_top,final,flow/finish.tcl,$(TOP_TIMING),$(TOP_BUILD)/eco/xpc_top.odb))
+$(eval $(call flow_stage,xpc_top,last_eco,flow/last_eco.tcl,$(TOP_TIMING),$(TOP_BUILD)/eco/xpc_top.odb))
+$(eval $(call flow_stage,xpc_top,final,flow/finish.tcl,$(TOP_TIMING),$(TOP_BUILD)/last_eco/xpc_top.odb))
 
 # The tiles come from the tile's GDS. The SRAMs have no layout in the kit
 # and keep their abstract.
@@ -127,10 +129,11 @@ place-tile: $(TILE_BUILD)/place/xpc_tile.odb
 abstract-tile: $(TILE_BUILD)/abstract/xpc_tile.lef
 image-tile: $(TILE_BUILD)/xpc_tile.png
 
-.PHONY: cts-tile route-tile eco-tile final-tile gds-tile views-tile
+.PHONY: cts-tile route-tile eco-tile last-eco-tile final-tile gds-tile views-tile
 cts-tile: $(TILE_BUILD)/cts/xpc_tile.odb
 route-tile: $(TILE_BUILD)/route/xpc_tile.odb
 eco-tile: $(TILE_BUILD)/eco/xpc_tile.odb
+last-eco-tile: $(TILE_BUILD)/last_eco/xpc_tile.odb
 final-tile: $(TILE_BUILD)/final/xpc_tile.odb
 gds-tile: $(TILE_BUILD)/final/xpc_tile.gds
 views-tile: $(TILE_VIEWS)
@@ -144,10 +147,11 @@ registers-top: $(TOP_BUILD)/registers/xpc_top.odb
 place-top: $(TOP_BUILD)/place/xpc_top.odb
 image-top: $(TOP_BUILD)/xpc_top.png $(TOP_BUILD)/xpc_top_final.png
 
-.PHONY: cts-top route-top eco-top final-top gds-top
+.PHONY: cts-top route-top eco-top last-eco-top final-top gds-top
 cts-top: $(TOP_BUILD)/cts/xpc_top.odb
 route-top: $(TOP_BUILD)/route/xpc_top.odb
 eco-top: $(TOP_BUILD)/eco/xpc_top.odb
+last-eco-top: $(TOP_BUILD)/last_eco/xpc_top.odb
 final-top: $(TOP_BUILD)/final/xpc_top.odb
 gds-top: $(TOP_BUILD)/final/xpc_top.gds
 

@@ -36,6 +36,13 @@ set input_buffer BUFx2_ASAP7_75t_R
 # whether the floorplan has buffered the inputs already
 set inputs_buffered 0
 
+# threshold voltage swaps on the routed layout: slew aim on held wires (none)
+# and the hold slack that a swap must leave, in ps
+set held_slew_aim {}
+set hold_margin_vt 5
+# farthest a register may stand from its leaf driver, in um (none)
+set clock_reach {}
+
 # hold margins of the repairs after the tree and on the global routes
 # They leave about 10 ps at the fast corner once routed, which covers the
 # few picoseconds by which a block reads worse in flat timing.

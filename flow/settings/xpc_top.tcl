@@ -75,5 +75,17 @@ set inputs_buffered 1
 # wires of the ECO stage, not on the global routes.
 set electrical_repair_after_route 1
 
+# last ECO on the routed layout
+# Sign-off's extraction reads the far end of a held wire up to 15% slower
+# than the flow's own (runs/xpc_top_closure.rst), so those wires are aimed at
+# 86% of the 320-ps limit, in ps. A swap must leave 5 ps of hold slack.
+set held_slew_aim 275
+set hold_margin_vt 5
+# The tree joined u_ports.bundle_data[510] in spine B to a leaf in spine A,
+# 95 um away, and its clock pin had 65 ps of slew at the typical corner
+# (limit 60). A register further than this, in um, from its leaf driver moves
+# to the nearest leaf driver of its clock.
+set clock_reach 90
+
 # hold margins of the repairs after the tree and on the global routes
 set hold_margins {10 5}
