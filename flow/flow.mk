@@ -164,3 +164,4 @@ check-floorplan-tile: $(TILE_BUILD)/place/xpc_tile.odb
 # check records.
 check-floorplan-top: $(TOP_BUILD)/place/xpc_top.odb check-floorplan-tile
 	LEVEL=xpc_top $(FLOW_CHECK) scripts/check_floorplan.tcl
+include flow/handoff.mk
