@@ -1,6 +1,7 @@
 include tools/pnr.mk
 
 FLOW_IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+FLOW_PICTURE = QT_QPA_PLATFORM=offscreen klayout -z -nc -rx
 FLOW_CHECK = openroad -no_splash -exit
 TILE_BUILD = $(BUILD)/xpc_tile
 TOP_BUILD = $(BUILD)/xpc_top
@@ -78,6 +79,12 @@ TILE_VIEWS = $(foreach corner,slow typical fast,$(TILE_BUILD)/views/xpc_tile_$(c
 $(TILE_BUILD)/xpc_tile.png: $(TILE_BUILD)/place/xpc_tile.odb flow/image.tcl
 	$(call flow_run,xpc_tile,$(FLOW_IMAGE),flow/image.tcl)
 
+# The routed tile is drawn in flat colors, which keep the picture small
+# where the GUI's blended layers do not.
+$(TILE_BUILD)/xpc_tile_routed.png: $(TILE_BUILD)/final/xpc_tile.odb flow/image.py
+	mkdir -p $(@D) && $(FLOW_PICTURE) -rd def_file=$(TILE_BUILD)/final/xpc_tile.def -rd picture_file=$@ \
+		-r flow/image.py > $(@D)/image_routed.log 2>&1 || { tail -n 20 $(@D)/image_routed.log; false; }
+
 # top
 # Every stage reads the tile's final views.
 TOP_SOURCES = flow/setup.tcl flow/settings/xpc_top.tcl $(TILE_VIEWS)
@@ -119,6 +126,12 @@ $(TOP_BUILD)/xpc_top.png: $(TOP_BUILD)/place/xpc_top.odb flow/image.tcl
 $(TOP_BUILD)/xpc_top_final.png: $(TOP_BUILD)/final/xpc_top.odb flow/image.tcl
 	mkdir -p $(@D) && LEVEL=xpc_top IMAGE_STAGE=final $(FLOW_IMAGE) flow/image.tcl > $(@D)/image_final.log 2>&1 || { tail -n 40 $(@D)/image_final.log; false; }
 
+# the placed top with its blocks labelled from the DEF
+$(TOP_BUILD)/xpc_top_floorplan.png: $(TOP_BUILD)/place/xpc_top.odb $(TILE_BUILD)/views/xpc_tile.lef flow/image.py
+	mkdir -p $(@D) && $(FLOW_PICTURE) -rd def_file=$(TOP_BUILD)/place/xpc_top.def -rd picture_file=$@ \
+		-rd macro_lefs="$(TILE_BUILD)/views/xpc_tile.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef" \
+		-r flow/image.py > $(@D)/image_floorplan.log 2>&1 || { tail -n 20 $(@D)/image_floorplan.log; false; }
+
 # stage targets
 .PHONY: floorplan-tile pins-tile grid-tile scan-tile place-tile abstract-tile image-tile
 floorplan-tile: $(TILE_BUILD)/floorplan/xpc_tile.odb
@@ -127,7 +140,7 @@ grid-tile: $(TILE_BUILD)/grid/xpc_tile.odb
 scan-tile: $(TILE_BUILD)/scan/xpc_tile.odb
 place-tile: $(TILE_BUILD)/place/xpc_tile.odb
 abstract-tile: $(TILE_BUILD)/abstract/xpc_tile.lef
-image-tile: $(TILE_BUILD)/xpc_tile.png
+image-tile: $(TILE_BUILD)/xpc_tile.png $(TILE_BUILD)/xpc_tile_routed.png
 
 .PHONY: cts-tile route-tile eco-tile last-eco-tile final-tile gds-tile views-tile
 cts-tile: $(TILE_BUILD)/cts/xpc_tile.odb
@@ -145,7 +158,7 @@ grid-top: $(TOP_BUILD)/grid/xpc_top.odb
 scan-top: $(TOP_BUILD)/scan/xpc_top.odb
 registers-top: $(TOP_BUILD)/registers/xpc_top.odb
 place-top: $(TOP_BUILD)/place/xpc_top.odb
-image-top: $(TOP_BUILD)/xpc_top.png $(TOP_BUILD)/xpc_top_final.png
+image-top: $(TOP_BUILD)/xpc_top.png $(TOP_BUILD)/xpc_top_final.png $(TOP_BUILD)/xpc_top_floorplan.png
 
 .PHONY: cts-top route-top eco-top last-eco-top final-top gds-top
 cts-top: $(TOP_BUILD)/cts/xpc_top.odb
