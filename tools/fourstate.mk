@@ -6,3 +6,40 @@ check_sim_rtl = $(CHECK_SIM) --timescale 1ns/1ps --top $(2) --seed $(3) -f $(1)
 
 # netlists on the generated cell models, without timing
 check_sim_gates = $(CHECK_SIM) -nospecify --top $(2) --seed $(3) -f $(1)
+
+# Netlists with the delays and timing checks of an SDF file, read into the
+# scope that it names. The SRAMs, which have no specify block, are timed at
+# their pins, and the wires into the top's output ports count too. Negative
+# limits act as the Liberty gives them, and violations are only reported.
+# $(1) file list, $(2) top, $(3) seed, $(4) min or max, $(5) SCOPE=FILE of
+# each SDF, $(6) violation report, $(7) SRAM modules
+check_sim_sdf = $(CHECK_SIM) --top $(2) --seed $(3) -f $(1) $(foreach file,$(5),-sdf $(4):$(file)) \
+	-sdf_port_wires -sdf_macro $(subst $(space),$(comma),$(strip $(7))) -tchk_report $(6)
+
+# The annotation passes when every row of every SDF file was applied, the
+# first file timed every instance in full, nothing was skipped or unread, and
+# no timing check was violated.
+# $(1) simulation log, $(2) violation report
+sdf_summary = awk -v report=$(2) ' \
+	function fault(text) { faults = faults (faults == "" ? "" : ", ") text } \
+	function count(kind, pattern, line,   parts) { \
+		if (!match(line, pattern)) { fault("no " kind " count for " file); return } \
+		split(substr(line, RSTART, RLENGTH), parts, /[ (,]+/); total[kind] += parts[2]; \
+		if (parts[2] != parts[3]) fault(parts[2] - parts[3] " " kind " rows not applied from " file); \
+		if (kind == "INTERCONNECT" && parts[5] != 0) fault(parts[5] " INTERCONNECT rows unresolved in " file) } \
+	FILENAME == report { if (FNR > 1) rows++; next } \
+	/^\[sdf\] / { files++; file = $$2; \
+		if ($$0 !~ /\(0 not found, 0 CELLTYPE mismatch\)/) fault("cells of " file " not found in the design"); \
+		if ($$0 !~ /skipped constructs 0;/ || $$0 !~ /parse errors 0;/) fault("text of " file " skipped or unread"); \
+		if (files == 1 && $$0 ~ /coverage:/ && $$0 !~ /\(0 partial, 0 not, 0 path rows at default\)/) fault("instances not fully timed by " file); \
+		count("IOPATH", "IOPATH [0-9]+ \\([0-9]+ applied", $$0); \
+		count("INTERCONNECT", "INTERCONNECT/PORT [0-9]+ \\([0-9]+ applied, [0-9]+ unresolved", $$0); \
+		count("TIMINGCHECK", "TIMINGCHECK [0-9]+ \\([0-9]+ applied", $$0) } \
+	/^poppy: (warning|error): / { fault(substr($$0, 8)) } \
+	/^\[tchk\] / { checked++; \
+		if (match($$0, /[0-9]+ violation/)) violations += substr($$0, RSTART, RLENGTH - 10); else fault("unread violation count") } \
+	END { if (files == 0) fault("no SDF was read"); if (checked == 0) fault("no timing-check summary"); \
+		if (violations + rows > 0) fault(violations " timing-check violations, " rows " rows in " report); \
+		if (faults != "") { print "sdf: FAIL, " faults; exit 1 } \
+		printf "sdf: PASS, %d IOPATH, %d INTERCONNECT and %d TIMINGCHECK rows applied from %d file(s), no timing-check violation\n", \
+			total["IOPATH"], total["INTERCONNECT"], total["TIMINGCHECK"], files }' $(1) $(2)
