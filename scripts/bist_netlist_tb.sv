@@ -5,7 +5,8 @@ module bist_netlist_tb;
     localparam real CORE_PERIOD = 0.888889;
     localparam real FABRIC_PERIOD = 2.5;
     localparam real RESET_LENGTH = 20.0;
-    localparam real DRIVE_DELAY = 0.2;
+    localparam real DRIVE_DELAY = 1.0;
+    localparam real SAMPLE_LEAD = 0.1;
 
     // register map
     localparam logic [16:0] ID_ADDRESS = 17'h00000;
@@ -98,8 +99,9 @@ module bist_netlist_tb;
         $finish;
     endtask
 
-    // The bus is driven a little after each fabric edge, and what is read
-    // then is what the master samples at the next edge.
+    // The bus is driven 1 ns after a fabric edge and read 0.1 ns before the
+    // next one, within the host pins' budgets of 1 ns, so that the bench
+    // also serves runs with the layout's delays.
     task automatic transfer(logic write, logic [16:0] address, logic [31:0] write_data,
                             output logic [31:0] read_data, output logic error);
         int waits;
@@ -116,18 +118,18 @@ module bist_netlist_tb;
         @(posedge fabric_clk);
         #(DRIVE_DELAY);
 
-        // data phase
+        // data phase, read at the end of each cycle
         ahb_hsel = 1'b0;
         ahb_htrans = 2'b00;
         ahb_hwdata = write ? write_data : 32'd0;
+        #(FABRIC_PERIOD - DRIVE_DELAY - SAMPLE_LEAD);
         waits = 0;
         while (ahb_hreadyout !== 1'b1) begin
             if (ahb_hreadyout !== 1'b0)
                 fail($sformatf("ahb_hreadyout unknown during a transfer to %05x", address));
             if (++waits > TRANSFER_LIMIT)
                 fail($sformatf("no answer from %05x within %0d fabric cycles", address, TRANSFER_LIMIT));
-            @(posedge fabric_clk);
-            #(DRIVE_DELAY);
+            #(FABRIC_PERIOD);
         end
         if (ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1)
             fail($sformatf("ahb_hresp unknown at the end of a transfer to %05x", address));

@@ -4,7 +4,7 @@ import gzip
 import re
 import sys
 
-GROUP = re.compile(r'^\s*(cell|pin|bus|ff|latch|type|memory|statetable|pg_pin)\s*\(\s*"?([^)"]*)"?\s*\)\s*\{?')
+GROUP = re.compile(r'^\s*(cell|pin|bus|ff|latch|type|memory|statetable|pg_pin|timing)\s*\(\s*"?([^)"]*)"?\s*\)\s*\{?')
 ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;')
 INSTANCE = re.compile(r'^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(')
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
@@ -53,7 +53,7 @@ def read_liberty(paths, wanted):
                         cell = None
                         if name in wanted and name not in cells:
                             cell = {"pins": {}, "order": [], "ff": None, "latch": None, "gate": None,
-                                    "memory": False}
+                                    "memory": False, "timings": []}
                             cells[name] = cell
                     entry = {"kind": kind, "name": name, "attributes": {}}
                     if kind == "type":
@@ -66,6 +66,8 @@ def read_liberty(paths, wanted):
                         cell[kind] = entry["attributes"]
                     elif cell is not None and kind == "memory":
                         cell["memory"] = True
+                    elif cell is not None and kind == "timing" and stack and stack[-1]["kind"] == "pin":
+                        cell["timings"].append((stack[-1]["name"], entry["attributes"]))
                     stack.append(entry)
                     opened -= 1
                 else:
@@ -222,6 +224,97 @@ def gate_model(name, cell, lines):
     lines.append(f"    assign {output} = {clock} & open_latch;")
 
 
+PATH_TYPES = {"combinational", "combinational_rise", "combinational_fall", "rising_edge", "falling_edge"}
+CHECK_TYPES = {"setup_rising": ("setup", "posedge"), "hold_rising": ("hold", "posedge"),
+               "setup_falling": ("setup", "negedge"), "hold_falling": ("hold", "negedge")}
+NAME = re.compile(r"[A-Za-z_]\w*$")
+LITERAL = re.compile(r"~?[A-Za-z_]\w*$")
+
+
+# The condition of an arc is written as the timer writes it into SDF: the
+# Liberty's sdf_cond, or else its when. A sdf_cond that names no pin becomes
+# a wire of that name.
+def sdf_condition(cell, timing, wires):
+    if "sdf_cond" in timing:
+        condition = timing["sdf_cond"].strip()
+        if NAME.match(condition) and condition not in cell["pins"]:
+            wires[condition] = verilog_expression(timing["when"])
+        return condition
+    if "when" in timing:
+        return verilog_expression(timing["when"])
+    return None
+
+
+def add_unique(items, item):
+    if item not in items:
+        items.append(item)
+
+
+# A check that the Liberty also gives under conditions is modelled with its
+# conditions alone, so that a check on SI acts only with SE high. The SDF row
+# without a condition sets all of them first, and the conditional rows follow.
+def specify_block(name, cell):
+    wires = {}
+    paths = {}
+    checks = {}
+    widths = {}
+    for pin, timing in cell["timings"]:
+        kind = timing.get("timing_type", "combinational")
+        related = timing.get("related_pin", "").split()
+        condition = sdf_condition(cell, timing, wires)
+        if kind in PATH_TYPES:
+            # a path starts at an input, as in the timer's SDF, so the full
+            # adder's arc from CON to SN is left out
+            for source in related:
+                if cell["pins"].get(source, {}).get("direction") == "input":
+                    add_unique(paths.setdefault((source, pin), []), condition)
+        elif kind in CHECK_TYPES:
+            check, edge = CHECK_TYPES[kind]
+            for clock in related:
+                group = checks.setdefault((pin, clock, edge), {})
+                group.setdefault(condition, set()).add(check)
+        elif kind == "min_pulse_width":
+            add_unique(widths.setdefault(pin, []), condition)
+        else:
+            raise ValueError(f"{name}: timing type {kind} has no model")
+
+    lines = [f"    wire {wire} = {expression};" for wire, expression in wires.items()]
+    lines.append("    specify")
+    for (source, pin), conditions in paths.items():
+        for condition in conditions:
+            if condition is None:
+                prefix = "ifnone " if len(conditions) > 1 else ""
+                lines.append(f"        {prefix}({source} => {pin}) = 0;")
+            else:
+                lines.append(f"        if ({condition}) ({source} => {pin}) = 0;")
+
+    def event(edge, pin, condition):
+        if condition is None:
+            return f"{edge} {pin}"
+        if not LITERAL.match(condition):
+            raise ValueError(f"{name}: check condition '{condition}' has no model")
+        return f"{edge} {pin} &&& {condition}"
+
+    for (pin, clock, edge), group in checks.items():
+        conditions = [condition for condition in group if condition is not None] or [None]
+        for condition in conditions:
+            clock_event = event(edge, clock, condition)
+            for data_edge in ("posedge", "negedge"):
+                data_event = event(data_edge, pin, condition)
+                if group[condition] == {"setup", "hold"}:
+                    lines.append(f"        $setuphold({clock_event}, {data_event}, 0, 0);")
+                elif "setup" in group[condition]:
+                    lines.append(f"        $setup({data_event}, {clock_event}, 0);")
+                else:
+                    lines.append(f"        $hold({clock_event}, {data_event}, 0);")
+    for pin, conditions in widths.items():
+        for condition in [condition for condition in conditions if condition is not None] or [None]:
+            for edge in ("posedge", "negedge"):
+                lines.append(f"        $width({event(edge, pin, condition)}, 0);")
+    lines.append("    endspecify")
+    return lines
+
+
 def cell_model(name, cell):
     lines = [f"module {name} ("]
     lines.append(",\n".join(port_list(cell)))
@@ -242,6 +335,8 @@ def cell_model(name, cell):
             if "function" not in cell["pins"][pin]:
                 raise ValueError(f"{name}: output {pin} has no function")
             lines.append(f"    assign {pin} = {verilog_expression(cell['pins'][pin]['function'])};")
+    if cell["timings"] and not cell["memory"]:
+        lines.extend(specify_block(name, cell))
     lines.append("endmodule")
     return "\n".join(lines)
 
@@ -255,7 +350,8 @@ def main():
 
     wanted = used_cells(arguments.netlist)
     cells = read_liberty(arguments.liberty, wanted)
-    models = ["`timescale 1ns / 1ps", ""]
+    # SDF delays below a picosecond, such as short port wires, are kept
+    models = ["`timescale 1ns / 1fs", ""]
     missing = []
     for name in sorted(wanted):
         if name in cells:

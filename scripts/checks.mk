@@ -27,7 +27,7 @@ xpc_top_CHECK_DEF = $(BUILD)/xpc_top/$(call latest_stage,xpc_top,def)/xpc_top.de
 require = @for file in $(2); do test -f $$file || { echo "$(1): FAIL, $$file is missing"; exit 1; }; done
 
 .PHONY: checks
-checks: check-scan-tile check-scan-top check-bist-top check-flat-timing check-fourstate check-cells-tile check-cells-top check-chains-tile check-chains-top
+checks: check-scan-tile check-scan-top check-bist-top check-flat-timing check-fourstate check-fourstate-netlist check-cells-tile check-cells-top check-chains-tile check-chains-top
 
 # scan shift simulation
 # $(1) level, $(2) netlists, $(3) defines
@@ -45,7 +45,9 @@ check-scan-$(1):
 endef
 
 $(eval $(call scan_check,tile,$$(xpc_tile_CHECK_NETLIST),))
-$(eval $(call scan_check,top,$$(xpc_tile_CHECK_NETLIST) $$(xpc_top_CHECK_NETLIST),+define+XPC_TOP))
+# the top keeps its chain lengths for the runs with delays
+SCAN_TOP_LENGTHS = $(CHECK_BUILD)/scan_top/chain_lengths.txt
+$(eval $(call scan_check,top,$$(xpc_tile_CHECK_NETLIST) $$(xpc_top_CHECK_NETLIST),+define+XPC_TOP +record_lengths=$$(SCAN_TOP_LENGTHS)))
 
 # four-state run from reset on the RTL
 # FOURSTATE_PATCH names a patch that is applied to the copy of the RTL.
@@ -67,6 +69,24 @@ check-fourstate:
 		> $(CHECK_BUILD)/fourstate/files.f
 	@scripts/verdict.sh $@ fourstate $(CHECK_BUILD)/fourstate/simulation.log "$(if $(FOURSTATE_PATCH),RTL with $(FOURSTATE_PATCH))" \
 		$(call check_sim_rtl,$(CHECK_BUILD)/fourstate/files.f,fourstate_tb,$(FOURSTATE_SEED))
+
+# four-state run from reset on the netlists, with the bench's SRAM models
+FOURSTATE_NETLIST_DIR = $(CHECK_BUILD)/fourstate_netlist
+FOURSTATE_NETLISTS = $(xpc_tile_CHECK_NETLIST) $(xpc_top_CHECK_NETLIST)
+FOURSTATE_SRAMS = tb/models/fakeram7_2048x39.v tb/models/fakeram_256x64.v
+
+.PHONY: check-fourstate-netlist
+check-fourstate-netlist:
+	$(call require,$@,$(FOURSTATE_NETLISTS) $(FOURSTATE_SRAMS) $(CHECK_LIBS))
+	@mkdir -p $(FOURSTATE_NETLIST_DIR)
+	@python3 -B scripts/cell_models.py --output $(FOURSTATE_NETLIST_DIR)/cells.v \
+		$(addprefix --netlist ,$(FOURSTATE_NETLISTS) $(FOURSTATE_SRAMS)) $(addprefix --liberty ,$(CHECK_LIBS)) \
+		> $(FOURSTATE_NETLIST_DIR)/models.log 2>&1 || \
+		{ cat $(FOURSTATE_NETLIST_DIR)/models.log; echo "$@: FAIL, no cell models"; exit 1; }
+	@printf '%s\n' $(FOURSTATE_NETLIST_DIR)/cells.v $(FOURSTATE_SRAMS) $(FOURSTATE_NETLISTS) scripts/fourstate_tb.sv \
+		> $(FOURSTATE_NETLIST_DIR)/files.f
+	@scripts/verdict.sh $@ fourstate $(FOURSTATE_NETLIST_DIR)/simulation.log "from $(strip $(FOURSTATE_NETLISTS))" \
+		$(call check_sim_gates,$(FOURSTATE_NETLIST_DIR)/files.f,fourstate_tb,$(FOURSTATE_SEED))
 
 # SLVT and hold buffer shares
 .PHONY: check-cells-tile check-cells-top
@@ -98,4 +118,6 @@ check-chains-top:
 		--chains $(xpc_top_CHAINS) --spread-max $(CHAIN_SPREAD_MAX)
 
 include scripts/bist.mk
+include scripts/sdf.mk
 include scripts/flat_timing.mk
+include scripts/ir_maps.mk

@@ -25,6 +25,10 @@ module scan_shift_tb;
     int                cycles;
     int                broken = 0;
     int                wrong_clocks = 0;
+    int                lengths [CHAINS];
+    int                expected [CHAINS];
+    string             expected_file;
+    string             record_file;
 
 `ifdef XPC_TOP
     logic core_clk = 1'b0;
@@ -155,8 +159,29 @@ module scan_shift_tb;
 
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
-        for (int chain = 0; chain < CHAINS; chain++)
+        for (int chain = 0; chain < CHAINS; chain++) begin
             first_known[chain] = -1;
+            lengths[chain] = -1;
+        end
+
+        // A run with delays must find the lengths of the run without them. A
+        // hold race lets one flop pass its input on at the same edge, so its
+        // chain shifts intact but one flop short.
+        if ($value$plusargs("expect_lengths=%s", expected_file)) begin
+            int file;
+            file = $fopen(expected_file, "r");
+            if (file == 0) begin
+                $display("scan: FAIL, cannot read %s", expected_file);
+                $finish;
+            end
+            for (int chain = 0; chain < CHAINS; chain++) begin
+                if ($fscanf(file, "%d", expected[chain]) != 1) begin
+                    $display("scan: FAIL, %s holds fewer than %0d lengths", expected_file, CHAINS);
+                    $finish;
+                end
+            end
+            $fclose(file);
+        end
 
         // settle the capture controller with scan_en high
 `ifdef XPC_TOP
@@ -207,6 +232,11 @@ module scan_shift_tb;
             end
             $display("chain %0d: %0d flops, %s, %0d bits intact", chain, length,
                      sense ? "inverting" : "not inverting", cycles - length);
+            lengths[chain] = length;
+            if (expected_file != "" && length != expected[chain]) begin
+                $display("chain %0d: %0d flops where the run without delays found %0d", chain, length, expected[chain]);
+                broken++;
+            end
             shortest = length < shortest ? length : shortest;
             longest = length > longest ? length : longest;
             inverting += sense;
@@ -240,9 +270,18 @@ module scan_shift_tb;
             capture_note = $sformatf(", wrong capture pulses on %0d of 9 clocks", wrong_clocks);
 `endif
 
+        if ($value$plusargs("record_lengths=%s", record_file)) begin
+            int file;
+            file = $fopen(record_file, "w");
+            for (int chain = 0; chain < CHAINS; chain++)
+                $fdisplay(file, "%0d", lengths[chain]);
+            $fclose(file);
+        end
+
         if (broken == 0 && wrong_clocks == 0)
-            $display("scan: PASS, %0d chains of %0d to %0d flops, %0d inverting, every bit intact over %0d shifts%s",
-                     CHAINS, shortest, longest, inverting, cycles, capture_note);
+            $display("scan: PASS, %0d chains of %0d to %0d flops%s, %0d inverting, every bit intact over %0d shifts%s",
+                     CHAINS, shortest, longest, expected_file != "" ? " as without delays" : "", inverting, cycles,
+                     capture_note);
         else
             $display("scan: FAIL, %0d of %0d chains broken over %0d shifts%s", broken, CHAINS, cycles, capture_note);
         $finish;
