@@ -57,13 +57,18 @@ include scripts/checks.mk
 # Every level is built to GDS and judged by the sign-off command, each in
 # every mode, then the shift workload's power and drop and the project's own
 # checks run. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS may add --record or --release to the runs of both levels.
+# The hand-off views and the drop maps are made from the same runs.
 SIGNOFF_JOBS = 4
+SIGNOFF_FLAGS =
 signoff_steps = \
-	"signoff run signoff/xpc_tile.toml -j $(SIGNOFF_JOBS)" \
-	"signoff run signoff/xpc_top.toml -j $(SIGNOFF_JOBS)" \
+	"signoff run signoff/xpc_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	"signoff run signoff/xpc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"signoff run signoff/xpc_tile.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)" \
 	"signoff run signoff/xpc_top.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)" \
-	"$(MAKE) -k checks check-floorplan-tile check-floorplan-top"
+	"$(MAKE) -k checks check-floorplan-tile check-floorplan-top" \
+	"$(MAKE) ir-maps" \
+	"$(MAKE) handoff handoff-compare"
 
 .PHONY: signoff
 signoff: gds-tile views-tile gds-top

@@ -198,8 +198,8 @@ covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
        registers of rows 3 and 4 moved to spine B and the inverters of the
        spine registers stand beside them. The global route of the top then
        overflows by 1 gcell edge before its repairs and by none after them.
-     - global route of the top (runs/xpc_top_backend.rst); listed in
-       signoff/pending
+     - global route of the top (runs/xpc_top_backend.rst); the top routes
+       with no router violation and passes sign-off routing, DRC and LVS
    * - B1
      - Each broadcast distribution register drives the tiles of both columns,
        so every channel carries all 128 bits across the middle of the die.
