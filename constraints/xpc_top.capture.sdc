@@ -17,8 +17,11 @@ source [file join [file dirname [info script]] xpc_top.at_speed.sdc]
 # The fabric reset pin reaches only fabric-domain registers, and through the
 # responder's gates the host outputs. With its synchronizer bypassed it is a
 # static pin that the tester holds, bounded like the other asynchronous pins
-# by the common constraints. Its way to the host outputs has no register, and
-# the tester does not strobe those outputs in capture, so it is not timed.
+# by the common constraints. It gets a zero input delay on the fabric clock,
+# whose budgets the host outputs carry, so that its way to those outputs is a
+# path and the exception below can name it. That way has no register, and the
+# tester does not strobe the host outputs in capture, so it is not timed.
+set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
 set_false_path -from [get_ports fabric_rst_n] -to [get_ports ahb_* -filter "direction == output"]
 
 # scan outputs

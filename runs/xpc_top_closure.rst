@@ -7,8 +7,9 @@ pin over the clock slew limit at the typical corner, and flat timing in
 capture mode. The machine was rebuilt from the committed scripts first, and
 the top came out as before (flow final setup +23.7 ps, hold +10.0 ps, 6,104
 hold cells), so every figure below is from that layout unless a run says
-otherwise. The trial layouts were built in scratch work trees and none was
-taken.
+otherwise. The trial layouts were built in scratch work trees. What was
+taken is the capture constraints and a last ECO stage on the routed
+database (flow/last_eco.tcl), which leaves every earlier stage as it was.
 
 Slew at the far end of the held port wires
 ------------------------------------------
@@ -62,7 +63,8 @@ edge at the far end. The flow's extraction has no setting that reproduces
 that network: with its resistor limit raised to 100 kohm the wire became one
 resistor and read 281.8 ps.
 
-Attempts, each built from the placement up in its own work tree:
+Attempts. The first two were built from the placement up in work trees of
+their own; the third is the committed stage.
 
 .. list-table::
    :header-rows: 1
@@ -72,21 +74,26 @@ Attempts, each built from the placement up in its own work tree:
    * - every row-3 and row-4 port buffer a BUFx4f, set in the registers stage
      - 4,997 hold cells at the tree stage against 2,078, 7,762 at final;
        flow final setup -165.9 ps; 10 slew misses in the flow
-   * - ECO aimed at 86% of the limit, with drivers taking a faster threshold
-       voltage of their own size before a larger size
+   * - ECO stage aimed at 86% of the limit, with drivers taking a faster
+       threshold voltage of their own size before a larger size
      - 402 swaps and no slew miss in the flow, but flow final hold -8.0 ps in
-       shift at SS; -34.9 ps once combined with the leaf change below and a
-       guard on 20 ps of hold slack, where an input buffer went to BUFx4f in
-       SLVT
-   * - ECO aimed at 80% and 85% of the limit with larger sizes, and a second
-       ECO round (earlier session, runs/xpc_top_backend.rst)
-     - rerouted nets broke the limit elsewhere
+       shift at SS. Within the ECO stage the timer read no hold miss after
+       the swaps, because the repairs that follow them take the wires off
+       and the timer falls back to estimates; the extraction afterwards read
+       the miss.
+   * - a last ECO stage on the routed database (flow/last_eco.tcl): every
+       held wire whose far end reads above 275 ps (86% of the limit, from
+       the ratio above) gets its driver in LVT, then SLVT, of the same size,
+       which keeps the footprint, the pins and every wire, so the extraction
+       of the ECO stage stays valid; a swap that leaves a load with less than
+       5 ps of hold slack in either mode is taken back
+     - 90 swaps, none taken back; flow final setup +32.8 ps (from +23.7),
+       hold unchanged; sign-off electrical passes (rebuilt trial of this
+       stage, build/signoff/try3)
 
-Three different attempts missed, so the item stays in signoff/pending with
-the best figure, 0.3292 ns on two pins, and its cause. The timing within the
-ECO stage also proved unreliable for these nets: after the sizing it read no
-hold miss, and the extraction that followed read one, so a hold repair that
-runs only on a miss it sees does not cover the sizing.
+The earlier session's attempts (ECO targets of 80% and 85% with larger
+sizes, and a second ECO round) rerouted other nets over the limit
+(runs/xpc_top_backend.rst).
 
 Clock slew at the typical corner
 --------------------------------
@@ -96,9 +103,10 @@ Sign-off::
     fail slew/func/TT: 65.066 ps (at most 60), u_ports.bundle_data[510]$_DFF_P_/CLK; 1 of 7355 pins over
 
 The register is in spine B, and its leaf (``clknet_leaf_119``) is driven by a
-BUFx16f in spine A. The leaf's 32 sinks span 91 um in y. The next worst
-leaves reach 58.9 ps at TT (``clknet_leaf_58``, the intake registers of bank
-2).
+BUFx16f in spine A, 94.9 um away. The next worst leaves reach 58.9 ps at TT
+(``clknet_leaf_58``, the intake registers of bank 2). The flow's extraction
+reads the long branch low: at SS the flow put that pin below 84 ps while
+leaf 58 read 84.5 ps, so no slew aim in the flow tells it apart.
 
 .. list-table::
    :header-rows: 1
@@ -117,12 +125,16 @@ leaves reach 58.9 ps at TT (``clknet_leaf_58``, the intake registers of bank
        driver moves to the nearest leaf driver of its clock (79 registers)
      - tree stage hold cells 2,051, route setup +15.2 ps and 5,023 hold cells;
        the ECO stage's slew sizing then left setup -4.2 ps at SS and hold
-       -9.3 ps in shift at SS, and a hold repair forced after it left -15.2 ps
-       and -11.9 ps
-
-The third attempt fixed the tree, and what stopped it was the ECO stage's
-sizing of the held wires, the same weakness as above. The item stays in
-signoff/pending with 65.1 ps on one pin.
+       -9.3 ps in shift at SS
+   * - the leaf driver in SLVT, read by sign-off's timer on its TT extraction
+     - 63.4 ps, so the long branch, not the driver, sets the edge
+   * - the last ECO stage moves each register more than 90 um from its leaf
+       driver to the nearest leaf driver of its clock and routes only those
+       clock nets again
+     - 4 registers moved (``u_ports.bundle_data[510]`` and ``[1559]``,
+       ``u_spine.spine_a_east[35]``, ``u_counters.tile_dropped_pairs[15]``),
+       0 router violations, flow timing unchanged; worst clock pin slew at
+       TT 58.9 ps in sign-off's timer
 
 Flat timing in capture mode
 ---------------------------
@@ -155,17 +167,21 @@ Fix:
 * The capture constraints now say what the capture controller does to the
   fabric clock: its gate stays shut, the fabric registers hold, and the host
   pins, the chains ending in the fabric domain and the request synchronizer
-  carry nothing in capture. The fabric reset keeps only the common bound,
-  without the input delay on the core clock, since it reaches only fabric
-  registers. The host pins keep their budgets on ``fabric_clk``.
-* The crossing entry of sign-off's capture mode names the fabric reset
-  beside the core reset.
+  carry nothing in capture. The host pins keep their budgets on
+  ``fabric_clk``. The fabric reset reaches only fabric registers and, through
+  the responder's gates, the host outputs. It keeps the common bound, and its
+  input delay moves from 400 ps on the core clock to 0 on the fabric clock.
+  Without any input delay, sign-off failed it in an early run
+  (``input_delay/capture: 1 inputs have no set_input_delay: fabric_rst_n``)
+  and found that the exception on its way to the host outputs matched no
+  path; with the zero delay on the fabric clock both pass, and the way to
+  the registers arrives at 635 ps against the 888.9-ps bound.
 * The flat check counts apart an endpoint whose every source is a register
   whose clock the mode holds, or an input whose every path to it an
   exception removes, and prints it as a held source. The case
-  tests/cases/flat_timing_capture_reset_to_outputs.sdc removes the exception
-  on the reset's way to the host outputs, and the check then fails with
-  ``ahb_hreadyout`` and ``ahb_hresp`` unconstrained.
+  tests/cases/flat_timing_capture_reset_to_outputs.sdc leaves the fabric
+  reset free, without its input delay and its exception, and the check then
+  fails with ``ahb_hreadyout`` and ``ahb_hresp`` unconstrained.
 
 .. list-table::
    :header-rows: 1

@@ -114,9 +114,9 @@ reason = "asynchronous reset pin through the fabric synchronizer wrapper"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
+from = ["core_rst_n"]
 modes = ["capture"]
-reason = "in test mode the synchronizers are bypassed and the tester holds both resets for the whole capture; the fabric reset reaches only fabric-domain registers, whose clock stays gated off in capture"
+reason = "in test mode the synchronizers are bypassed and the tester holds the core reset for the whole capture; the fabric reset has an input delay on fabric_clk in this mode and reaches only fabric-domain registers, whose clock stays gated off in capture"
 
 # scan inputs outside shift
 [[crossing]]
