@@ -25,13 +25,13 @@ xpc_top,bench_shift_filled_ns,4049.85
 xpc_top,cell_area_um2,4977.8
 xpc_top,core_area_um2,72004.4
 xpc_top,die_area_um2,72466.2
-xpc_top,excepted_endpoints,7400
+xpc_top,excepted_endpoints,7396
 xpc_top,exceptions,19
-xpc_top,hold_slack_ns,0.003661
+xpc_top,hold_slack_ns,0.003833
 xpc_top,max_delays_ns,6.22557
 xpc_top,period_ns,0.888889
-xpc_top,power_mw,93.2819
-xpc_top,setup_slack_ns,0.028358
+xpc_top,power_mw,93.258
+xpc_top,setup_slack_ns,0.037243
 xpc_top,synth_cells,19156
 xpc_top,timed_endpoints,77482
-xpc_top,wire_length_um,612760
+xpc_top,wire_length_um,612499
