@@ -18,16 +18,17 @@ check_sim_sdf = $(CHECK_SIM) --top $(2) --seed $(3) -f $(1) $(foreach file,$(5),
 
 # The annotation passes when every row of every SDF file was applied, the
 # first file timed every instance in full, nothing was skipped or unread, and
-# no timing check was violated.
-# $(1) simulation log, $(2) violation report
-sdf_summary = awk -v report=$(2) ' \
+# no timing check was violated outside the instances that $(3) matches, whose
+# violations are counted apart.
+# $(1) simulation log, $(2) violation report, $(3) waived instances
+sdf_summary = awk -v report=$(2) -v waived='$(3)' ' \
 	function fault(text) { faults = faults (faults == "" ? "" : ", ") text } \
 	function count(kind, pattern, line,   parts) { \
 		if (!match(line, pattern)) { fault("no " kind " count for " file); return } \
 		split(substr(line, RSTART, RLENGTH), parts, /[ (,]+/); total[kind] += parts[2]; \
 		if (parts[2] != parts[3]) fault(parts[2] - parts[3] " " kind " rows not applied from " file); \
 		if (kind == "INTERCONNECT" && parts[5] != 0) fault(parts[5] " INTERCONNECT rows unresolved in " file) } \
-	FILENAME == report { if (FNR > 1) rows++; next } \
+	FILENAME == report { if (FNR == 1) next; if (waived != "" && $$2 ~ waived) apart++; else rows++; next } \
 	/^\[sdf\] / { files++; file = $$2; \
 		if ($$0 !~ /\(0 not found, 0 CELLTYPE mismatch\)/) fault("cells of " file " not found in the design"); \
 		if ($$0 !~ /skipped constructs 0;/ || $$0 !~ /parse errors 0;/) fault("text of " file " skipped or unread"); \
@@ -39,7 +40,9 @@ sdf_summary = awk -v report=$(2) ' \
 	/^\[tchk\] / { checked++; \
 		if (match($$0, /[0-9]+ violation/)) violations += substr($$0, RSTART, RLENGTH - 10); else fault("unread violation count") } \
 	END { if (files == 0) fault("no SDF was read"); if (checked == 0) fault("no timing-check summary"); \
-		if (violations + rows > 0) fault(violations " timing-check violations, " rows " rows in " report); \
+		if (violations != rows + apart) fault(violations " timing-check violations counted, " rows + apart " rows in " report); \
+		if (rows > 0) fault(rows " timing-check violations"); \
 		if (faults != "") { print "sdf: FAIL, " faults; exit 1 } \
-		printf "sdf: PASS, %d IOPATH, %d INTERCONNECT and %d TIMINGCHECK rows applied from %d file(s), no timing-check violation\n", \
-			total["IOPATH"], total["INTERCONNECT"], total["TIMINGCHECK"], files }' $(1) $(2)
+		printf "sdf: PASS, %d IOPATH, %d INTERCONNECT and %d TIMINGCHECK rows applied from %d file(s), %s\n", \
+			total["IOPATH"], total["INTERCONNECT"], total["TIMINGCHECK"], files, \
+			apart ? apart " timing-check violations waived at synchronizer first stages" : "no timing-check violation" }' $(1) $(2)
