@@ -31,12 +31,22 @@ module scan_shift_tb;
     string             record_file;
 
 `ifdef XPC_TOP
+    localparam real SETTLE = 5.0;
+
     logic core_clk = 1'b0;
     logic fabric_clk = 1'b0;
 
-    // the capture controller runs on the free core clock
-    always #(CORE_PERIOD / 2) core_clk = ~core_clk;
-    always #(FABRIC_PERIOD / 2) fabric_clk = ~fabric_clk;
+    // The capture controller runs on the free core clock. The free clocks
+    // start 5 ns after the static pins are set, as on a tester, because at
+    // the slow corner an SRAM enable still settles from them 0.8 ns in and
+    // would fail its setup check at the first core edge.
+    initial begin
+        #(SETTLE);
+        fork
+            forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+            forever #(FABRIC_PERIOD / 2) fabric_clk = ~fabric_clk;
+        join
+    end
 
     // functional inputs stay unknown, since shift must not depend on them
     xpc_top dut (
@@ -185,7 +195,7 @@ module scan_shift_tb;
 
         // settle the capture controller with scan_en high
 `ifdef XPC_TOP
-        #(10 * CORE_PERIOD);
+        #(SETTLE + 10 * CORE_PERIOD);
 `endif
         #(3 * QUARTER + QUARTER / 2);
 
