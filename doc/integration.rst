@@ -6,8 +6,11 @@ with its eight tiles and five SRAMs inside. The chip places four copies, each
 beside the 64-lane evaluation cluster that it shadows. Signal pins lie on the
 south and west edges on M3 to M7, and M8 and M9 carry power only.
 
-Unless stated otherwise, the figures below come from the final database, DEF
-and SPEF of the build at commit e8d9538, whose layout is that of e497455.
+Unless stated otherwise, the pin positions and clock figures below come from
+the final database, DEF and SPEF of the layout of e497455. The release layout
+(runs/release.rst) adds only the last ECO stage, which swaps threshold
+voltages and moves four registers to nearer clock leaves, so pins and
+insertion delays are those of that layout.
 
 Views
 -----
@@ -178,10 +181,9 @@ so a flipped or rotated copy does not line its pins up with the bumps.
 Power is that of one copy, tiles and SRAMs included. The drop runs from the
 bumps to the tiles' supply pins, as a share of the supply, against the top's
 share of 1.2% at the simulated load. Each tile's own drop is inside a
-separate 1.2% share. The functional figures come from the third full sign-off
-run of the top on the layout of e497455, and the shift figures from the power
-and drop run of signoff/xpc_top.shift_power.toml on the same layout. The
-release run replaces both.
+separate 1.2% share. The figures are estimates, since the SRAMs count at their
+stated power, and come from the release run of ``make signoff``
+(runs/release.rst). The maps of each rail and workload are in runs/ir/.
 
 Clocks
 ------

@@ -208,3 +208,73 @@ um\ :sup:`2`. A dash means that the run did not measure the figure.
      - 0
      - pass
      - 4,977.8 (top's own cells)
+   * - top, every row-3 and row-4 port buffer a BUFx4f (trial, runs/xpc_top_closure.rst)
+     - 1586a98 and a work-tree change
+     - top
+     - GDS
+     - -165.9 (flow, final)
+     - -855.4
+     - +6.8 (shift, FF)
+     - 0
+     - 0 router violations, 10 slew misses in the flow
+     - 5,132.9 (top's own cells)
+   * - top, leaf clusters of 40 um and a slew aim in the tree builder (trial)
+     - 1586a98 and a work-tree change
+     - top
+     - global route
+     - -
+     - -
+     - -
+     - 3 gcell edges on M2, route stopped
+     - -
+     - -
+   * - top, far registers moved to nearer leaves after the tree (trial)
+     - 1586a98 and a work-tree change
+     - top
+     - GDS
+     - -4.2 (flow, ECO)
+     - -4.2
+     - -9.3 (shift, SS)
+     - 0
+     - 0 router violations
+     - 4,892.2 (top's own cells)
+   * - top, ECO stage with threshold-voltage swaps at 86% (trial)
+     - 1586a98 and a work-tree change
+     - top
+     - GDS
+     - +32.6 (flow, final)
+     - 0
+     - -8.0 (shift, SS)
+     - 0
+     - 0 router violations
+     - 4,967.3 (top's own cells)
+   * - top with the last ECO stage (trial of flow/last_eco.tcl, runs/xpc_top_closure.rst)
+     - 1586a98 and a work-tree change
+     - top
+     - sign-off of parasitics, slack, electrical, clocks
+     - +32.8 (flow, final)
+     - 0
+     - +10.0 (flow)
+     - 0
+     - 0 router violations
+     - 4,977.6 (top's own cells)
+   * - release run, make signoff from a clean checkout (runs/release.rst)
+     - 0640d58
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +33.1
+     - 0
+     - +9.9
+     - 0
+     - pass
+     - 3,211.2
+   * - release run, make signoff from a clean checkout (runs/release.rst)
+     - 0640d58
+     - top
+     - sign-off, SIGNOFF PASS
+     - +37.2 (func, capture, bist)
+     - 0
+     - +3.8 (shift, FF)
+     - 0
+     - pass
+     - 4,977.8 (top's own cells)

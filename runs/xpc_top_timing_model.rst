@@ -359,3 +359,14 @@ the view in a chip was not run. The work tree held uncommitted changes to
 constraints/xpc_top.capture.sdc and flow/settings/xpc_top.tcl during these
 runs. Neither compared mode reads the capture constraints, and the settings
 change names port buffer cells that only the layout stages place.
+
+Release run
+-----------
+
+``make handoff-compare`` ran again in the release run of ``make signoff``
+(runs/release.rst), on the layout with the last ECO stage. The setup and
+hold arcs of the views agree with the top's own timing within 0.1 ps at every
+corner. The clock-to-output arcs are again the only optimistic ones, for the
+cause above: 12.7 to 20.5 ps at the fast corner, up to 28.8 ps at the typical
+corner and up to 40.7 ps at the slow corner (``scan_out`` in shift), and the
+same arcs with the 5% derate applied match within 1 ps.

@@ -1,0 +1,286 @@
+Netlist simulations
+===================
+
+The final netlists of the tile and the top were simulated for hand-off: a
+four-state run from reset, scan shift through all 32 chains and March C-
+BIST on all five SRAMs, the last two both without delays and with the delays
+of the routed layout at the slow and the fast corner. Every run passed. The
+runs started on commit e8d9538, and the checks' files were committed on the
+way (252a9e0, 4e4fbd7 and this record's commit). Each figure below is from
+the last run of its target, with the files as they stand here.
+
+Inputs
+------
+
+The final stage that wrote these files ran with the flow scripts and
+constraints of e8d9538 (its stamps hold their digests), which are those of
+the top's third full sign-off run (e497455). The files did not change while
+the simulations ran. The three SPEF files
+of each level are one extraction under three names, because the kit's rules
+have a single RC model, so the slow and fast delay files differ in their cell
+libraries, voltages, temperatures and derates, not in their wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256, first 12 digits
+   * - ``build/xpc_tile/final/xpc_tile.v``
+     - 8a7a18d49787
+   * - ``build/xpc_top/final/xpc_top.v``
+     - 95a333f85ff6
+   * - ``build/xpc_tile/final/xpc_tile.odb``
+     - c0295669fdef
+   * - ``build/xpc_top/final/xpc_top.odb``
+     - 4152e043b729
+   * - ``build/xpc_tile/final/xpc_tile_{slow,fast}.spef``
+     - a3a8e118357a
+   * - ``build/xpc_top/final/xpc_top_{slow,fast}.spef``
+     - 79834ae3fdab
+
+Runs
+----
+
+Times are the wall time of each make target on one simulation thread,
+including the cell models and, for the runs with delays, the zero-delay scan
+run that they compare against and the delay files when they were out of date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - delays
+     - result
+     - time
+   * - ``make check-fourstate-netlist``
+     - none
+     - PASS, no control output unknown over 2,481 core and 881 fabric cycles
+       after reset, 103 reads
+     - 41 s
+   * - ``make check-scan-top``
+     - none
+     - PASS, 32 chains of 1,138 to 1,141 flops, 17 inverting, every bit
+       intact over 1,397 shifts, two capture pulses in every group and none
+       on the host clock
+     - 40 s
+   * - ``make check-bist-top``
+     - none
+     - PASS, March C- in 20,477 core cycles, clear 2,042 cycles later, 16
+       slots read 0
+     - 53 s
+   * - ``make check-scan-top-sdf-slow``
+     - slow corner, late values
+     - PASS, the same 32 chains as without delays, chain by chain, every
+       bit intact over 1,397 shifts, two capture pulses in every group and
+       none on the host clock
+     - 9.5 min
+   * - ``make check-scan-top-sdf-fast``
+     - fast corner, early values
+     - PASS, the same 32 chains as without delays, chain by chain, every
+       bit intact over 1,397 shifts, two capture pulses in every group and
+       none on the host clock
+     - 9.8 min
+   * - ``make check-bist-top-sdf-slow``
+     - slow corner, late values
+     - PASS, March C- in 20,475 core cycles, clear 2,048 cycles later, 16
+       slots read 0
+     - 34 min
+   * - ``make check-bist-top-sdf-fast``
+     - fast corner, early values
+     - PASS, March C- in 20,477 core cycles, clear 2,037 cycles later, 16
+       slots read 0, with 55 timing-check violations waived at synchronizer
+       first stages (below)
+     - 30 min
+
+Each run with delays also passed its annotation check: every one of the
+4,803,821 IOPATH rows (4,804,035 at the fast corner, whose libraries have a
+few more arcs), 656,127 INTERCONNECT rows and 1,556,121 timing-check rows was
+applied and every one of the 188,138 instances was fully timed. No timing
+check was violated, except at the first stages of the host crossing's
+synchronizers in the BIST run at the fast corner (below).
+
+Release netlists
+----------------
+
+The runs with delays were repeated on the final netlists of the release run
+(runs/release.rst, layout with the last ECO stage), in its build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make check-scan-top-sdf-fast``
+     - PASS, 32 chains of 1,138 to 1,141 flops as without delays, every bit
+       intact over 1,397 shifts, two capture pulses in every group, no
+       timing-check violation (4,804,035 IOPATH, 656,127 INTERCONNECT and
+       1,556,121 timing-check rows applied)
+   * - ``make check-scan-top-sdf-slow``
+     - PASS, the same; with the testbench of f56e287. With the testbench of
+       0640d58, whose free clocks start with the static pins, the run failed
+       on one SRAM setup check at bank 2, 0.35 ps short, while an enable
+       still settled from those pins
+   * - ``make check-bist-top-sdf-slow``
+     - PASS, March C- on all five SRAMs in 20,475 core cycles, clear 2,048
+       cycles later, no timing-check violation
+   * - ``make check-bist-top-sdf-fast``
+     - not run on the release netlists for lack of time; passed on the
+       e497455 layout above, with 55 violations at synchronizer first stages
+       waived
+
+Scan chains
+-----------
+
+The chain lengths were the same in all three scan runs, chain by chain.
+Chain c starts in tile c / 4, so chains 0 to 3 shift on group 0, 4 to 7 on
+group 1, and so on. Every tile clock got two capture pulses and the host
+clock none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+   * - 0 to 7
+     - 1,139, 1,139, 1,139, 1,140, 1,138, 1,140, 1,138, 1,141
+   * - 8 to 15
+     - 1,139, 1,139, 1,139, 1,140, 1,138, 1,140, 1,139, 1,140
+   * - 16 to 23
+     - 1,139, 1,139, 1,139, 1,141, 1,138, 1,139, 1,138, 1,140
+   * - 24 to 31
+     - 1,138, 1,140, 1,139, 1,141, 1,138, 1,139, 1,139, 1,140
+
+A hold race in shift lets a flop pass its scan input on at the edge that
+changed it, so its chain still shifts every bit intact, one flop short. The
+runs with delays therefore compare each length with the run without delays.
+Shift at the fast corner, where the group stagger's hold risk lies, matched
+in every chain and reported no timing-check violation. The simulation times
+launch and capture clocks with the same early values, so it shows that no
+hop races at the annotated delays but gives no margin. The margin comes from
+static timing alone, +3.7 ps of shift hold at the fast corner in the top's
+third full sign-off run (e497455) on this layout.
+
+BIST
+----
+
+Each SRAM has its own failure bit in STATUS (bits 4 to 8), and each run
+read STATUS 0x5 when BIST busy fell and 0x4 after the clear, so March C-
+passed on every SRAM in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - without delays
+     - slow corner
+     - fast corner
+   * - bank 0 (2048x39)
+     - pass
+     - pass
+     - pass
+   * - bank 1 (2048x39)
+     - pass
+     - pass
+     - pass
+   * - bank 2 (2048x39)
+     - pass
+     - pass
+     - pass
+   * - bank 3 (2048x39)
+     - pass
+     - pass
+     - pass
+   * - log (256x64)
+     - pass
+     - pass
+     - pass
+
+The bench's core and fabric clocks come back to nearly the same phase every
+240 ns, 0.3 ps further on each time, so at the fast corner the first stage of
+a synchronizer sampled its input as it changed. That run reported 55
+violations, all at two such flops: 15 setup violations at
+``u_host.u_request_sync.stage1`` and 31 setup and 9 hold violations at
+``u_ahb.u_acknowledge_sync.stage1``. Static timing
+cuts these paths and the second stage takes the settled value, so the check
+waives violations at the six first stages named ``*sync.stage1*`` and prints
+their count. Their outputs are not made unknown, so the run does not model
+a metastable first stage.
+
+Delay files
+-----------
+
+The simulator reads SDF with IOPATH, conditional IOPATH, INTERCONNECT, PORT
+and INCREMENT rows and acts on SETUP, HOLD and WIDTH checks, with negative
+limits as the Liberty gives them. Icarus Verilog was not tried, since the
+simulator did the step. Its option list names the SDF options, and no
+manual of it was found on the machine.
+
+Each level and corner is written in a router session of its own from the
+final database and its SPEF, under the functional constraints with no input
+held constant (``scripts/write_sdf.tcl``). The simulator left an INTERCONNECT
+row unresolved when its load is a pin of a hierarchical instance, such as
+``u_tile0/in_data[5]``. ``scripts/join_sdf.py`` therefore writes one file for
+the whole top: the tile's rows under each of the eight copies, and every
+wire that meets a tile pin joined to the tile's wire behind that pin, from
+driver to load, with the two delays added. It leaves out the tiles' own
+timing views and the eight rows into ``test_mode``, which no tile register
+reads.
+
+The cell models that ``scripts/cell_models.py`` writes from the Liberty now
+carry specify blocks: a path for every arc that starts at an input, with the
+Liberty's conditions, and setup, hold and width checks under their
+conditions, so that a check on SI acts only with SE high. The SRAMs are timed
+at their pins. The models' time precision was raised to 1 fs, because the
+simulator left 66 wires into the top's output ports unapplied at 1 ps, whose
+delays are below a picosecond.
+
+The scan bench at first started its free clocks together with its static
+pins. At the slow corner the enable of bank 2 then settled from X to 0 at
+0.785 ns, 49.65 ps before the first core edge reached the SRAM (limit 50 ps),
+so the bench now starts those clocks 5 ns later, as a tester would. The BIST
+bench read the host outputs 0.2 ns after a fabric edge, before they settle
+through the layout, and read an ID of 0. It now drives the bus 1 ns after an
+edge and reads it 0.1 ns before the next, within the host pins' budgets of
+1 ns.
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make check-fourstate-netlist xpc_tile_CHECK_NETLIST=tests/cases/fourstate_netlist_tile_parity_not_reset.v``
+     - FAIL, 2,340 unknown control outputs (``xalarm`` bits 0 and 32 from
+       20.9 ns on)
+   * - ``make check-scan-top-sdf-fast SDF_EXTRA=tests/cases/sdf_scan_late_clock.sdf``
+     - FAIL, chain 0 has 1,138 flops where the run without delays found
+       1,139, and no timing check is violated
+   * - ``make check-bist-top-sdf-slow SDF_EXTRA=tests/cases/sdf_bist_late_address.sdf``
+     - FAIL, BIST reports a failure in bank 0 (STATUS 0x1d), and no timing
+       check is violated
+
+The existing checks and their cases were run again after the bench and
+model changes: ``check-scan-tile``, ``check-scan-top``, ``check-bist-top``
+and ``check-fourstate`` pass, and each of their cases under
+``tests/cases`` fails as before.
+
+Not run or not checked
+----------------------
+
+- The typical corner, the tile alone with delays, and the four-state run
+  with delays were not run.
+- The tile's file times its input pins from the driving cell of the tile's
+  constraints, not from the top's drivers, and a joined wire adds two
+  separately reduced RC delays instead of timing one network.
+- Each run takes one column of the file for every path, timing checks
+  included, so on-chip variation between launch and capture is not
+  reproduced.
+- The full adder's arcs from its CON output to SN are left out of the files
+  and the models (91 in the tile, 399 in the top), so its sum is timed from
+  its inputs alone.
+- The simulator counted about 36,400 check pairs whose negative limits leave
+  no window. How it times them was not examined.
+- The scan run checks chain lengths, bit integrity and capture pulse counts,
+  not the captured data.

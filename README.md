@@ -9,72 +9,89 @@ and logs unknowns that reach check points in a 256x64 SRAM. A host reads the
 records over AHB-Lite. Scan uses four staggered shift clocks, and March C-
 BIST covers all five SRAMs.
 
-![routed top](runs/xpc_top_routed.png)
+![floorplan of the top](runs/xpc_top_floorplan.png)
 
-The design is **not signed off**: two small items of the top stay open
-(below). The figures come from the runs named in runs/runs.rst: the layout of
-e497455 for the top, routed clean and judged by its third full sign-off run,
-the tile's recorded sign-off run (its flow is unchanged, and a run on
-e497455 gave SIGNOFF PASS with the same figures), and 5afbe32 and later for
-the testbench.
-The RTL was frozen at 4231d03 and changed once since, at 6f944a5 (below).
+## Release 1.0
+
+Release 1.0 is commit 003f983. Its design, constraints and flow are those of
+0640d58, from a clean checkout of which `make signoff SIGNOFF_FLAGS=--record`
+rebuilt both levels to GDS and ran every check (runs/release.rst). 003f983
+adds the figures that run recorded, and `signoff run --release` passed on
+both levels there. The later commits add records, documents and two
+corrections to the testbench of the scan run with delays.
+
+| level | verdict | run |
+|---|---|---|
+| xpc_tile | SIGNOFF PASS | make signoff from 0640d58; `signoff run --release` on 003f983: SIGNOFF PASS |
+| xpc_top | SIGNOFF PASS | make signoff from 0640d58; `signoff run --release` on 003f983: SIGNOFF PASS |
+| own checks | every step passed | make signoff from 0640d58 |
+
+The design is signed off at both levels in every mode. What stays open is in
+the Status section below. Figures that rest on the SRAMs' typical-only
+timing and power views are estimates: setup and hold on the SRAM paths and
+all power and drop figures.
 
 ## Targets
 
+Every figure is from the make signoff run above unless the row names another.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, every mode, SS with 5% OCV, 888.9 ps | >= 0 | tile +33.1 ps; top +28.4 ps | tile sign-off (recorded); top third full run (e497455) |
-| hold, every mode, SS and FF | >= 0 | tile +9.9 ps (FF); top +3.7 ps (shift, FF) | same |
-| static IR drop at 1.25x the heavier workload | 3% (1.2% per level at the simulated load) | tile 0.264% functional, 0.114% shift; top 0.942% functional, 1.056% shift | tile sign-off; signoff/*.shift_power.toml; top third full run |
-| hold buffers | < 8% of cell area | 4.99% of the top with its tiles | make check-cells-top (e497455) |
-| SLVT cells | <= 28% | 1.2% of the top with its tiles | make check-cells-top (e497455) |
-| tile utilization | 52% | 52.0% at floorplan, 60.6% of the core after routing | runs/floorplan.rst, tile sign-off |
-| top channels | <= 12 um | at most 11.89 um | make check-floorplan-top (e497455) |
-| scan chains | 32, balanced within 5% | 32 chains of 1,138 to 1,141 flops (0.26%) | make check-chains-top (e497455) |
+| setup, every mode, SS with 5% OCV, 888.9 ps | >= 0 | tile +33.1 ps; top +37.2 ps (func, capture, bist) | tile and top sign-off |
+| hold, every mode, SS and FF | >= 0 | tile +9.9 ps (FF); top +3.8 ps (shift, FF); +10.2 ps inside each tile in the hierarchy | tile and top sign-off; make check-flat-timing |
+| static IR drop at 1.25x the heavier workload | 3% (1.2% per level at the simulated load) | tile 0.264% functional, 0.114% shift; top 0.818% VDD and 0.942% VSS functional, 0.971% VDD and 1.056% VSS shift (estimates) | tile and top sign-off; signoff/*.shift_power.toml |
+| clock pin slew at TT | <= 60 ps | 58.9 ps | top sign-off |
+| hold buffers | < 8% of cell area | 4.99% of the top with its tiles | make check-cells-top |
+| SLVT cells | <= 28% | 1.2% of the top with its tiles | make check-cells-top |
+| tile utilization | 52% | 52.0% at floorplan, 61.0% of the core after routing (60.6% without taps) | doc/spec.rst, tile sign-off |
+| top channels | <= 12 um | at most 11.89 um | make check-floorplan-top |
+| scan chains | 32, balanced within 5% | 32 chains of 1,138 to 1,141 flops (0.26%) | make check-chains-top |
 | evaluations per cycle | 64 | 64 | bench test=workload |
 | events absorbed per cycle | 2 | 2.00 | bench test=saturation |
-| placed cells | about 223,000 | 188,146 with the tiles | make check-cells-top (e497455) |
-| mutants caught | 85% of 30, 70% of 20 | pass, one survivor (the counter that needs 2^24 bundles) | top third full run (e497455) |
-| RTL coverage | 90% lines and branches | pass | top third full run; 99.7% and 99.6% on 5afbe32 |
+| placed cells | about 223,000 (corrected to 188,146 in doc/spec.rst) | 188,146 with the tiles | make check-cells-top |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | top sign-off |
+| RTL coverage | 90% lines and branches | 99.7% and 99.6% | top sign-off |
 
 ## Status
 
 Closed: the RTL of both levels, the reference model and the self-checking
-testbench (twelve runs, the shift workload among them, all passing on the
-RTL and on the top's final netlist), mutants and coverage, synthesis of both
-levels with equivalence proofs, the floorplan of both levels, and both levels
-from placement to GDS and views. The tile gives SIGNOFF PASS at its own level
-(runs/xpc_tile_signoff.rst). The top routes clean (no router violation, LVS,
-DRC and parasitics pass) and meets setup and hold in every mode at every
-corner in the sign-off run. The own checks pass on the top's final netlists:
-scan shift through all 32 chains with two capture pulses, BIST on the
-netlist, chain balance, cell shares, the four-state run and the floorplan
-targets. CI passes.
+testbench (twelve runs, the shift workload among them), mutants and coverage,
+synthesis with equivalence proofs, both levels from floorplan to GDS, the
+hand-off views (`make handoff`), and sign-off of both levels in every mode.
+The top's last three items closed this round (runs/xpc_top_closure.rst): a
+last ECO stage on the routed database gives the drivers of 90 slow held
+wires a faster threshold voltage and moves four far registers to nearer
+clock leaves, and the capture constraints now describe the stopped fabric
+clock, so flat timing passes in all eight sessions. The own checks pass on
+the final netlists: scan shift through all 32 chains, BIST, the four-state
+run on the RTL and the netlists, chain balance, cell shares and the
+floorplan targets. The drop maps of both workloads are in runs/ir/, and the
+netlist simulations with the layout's delays in runs/netlist_simulations.rst.
+CI passes.
 
-Open, each in signoff/pending with its figure:
+Open and known weaknesses:
 
-- electrical: two pins over the slew limit at the slow corner (0.3292 ns
-  against 0.32 ns), at the end of held M7 wires up to spine B;
-- clocks: clock slew of 65.1 ps at the typical corner on one port register
-  (limit 60 ps);
-- flat timing, the project's own check: six of eight sessions pass with the
-  top's parasitics; capture mode fails on the fabric reset pin into
-  host-side registers, which sign-off's capture analysis does not report,
-  and it counts 60 host pins without a budget in that mode.
-
-The evaluation-counter mutant that needs 2^24 bundles survives. The layout
-changes that closed the top's routing (the log at the west end of row 4,
-rows 3 and 4 registered in spine B) were reviewed as cases L1 to L3 of
-doc/design_review.rst. The back-end runs are recorded in
-runs/xpc_top_backend.rst.
+- The timing views' clock-to-output arcs leave out the 5% derate, so the chip
+  must derate the block as the top derates its tiles
+  (runs/xpc_top_timing_model.rst, doc/integration.rst).
+- The counter wrap is tested from an all-ones power-up only. The host run's
+  check is skipped, with a note in the log, when the simulator does not fill
+  registers with ones, and the carries into the upper chunks are seen only at
+  that start.
+- The top's hold margin is small: +3.8 ps in shift at FF on the instruction
+  inputs.
+- The flow's extraction reads the far end of long held wires up to 15% faster
+  than sign-off's, so the last ECO stage aims those wires at 86% of the
+  limit.
+- The locked limits name `fabric_clk` and the host pins' budgets in capture
+  mode, where no fabric register is clocked, so they time nothing there.
 
 RTL freeze: the RTL was frozen at commit 4231d03, with the die outline of
 380.70 x 190.35 um (72,466 um^2) at 52% tile utilization. The global route
 of the top then called for one change: the broadcast spine register and its
 distribution registers are kept once for each tile column (6f944a5, review
 case B1), with no port cycle moved. The RTL is frozen again at 6f944a5 with
-the same outline, and the later layout changes left it as it is. A later RTL
-change needs a reason from a report, a review or a failing test.
+the same outline, and no later change touched it.
 
 ## Layout of the repository
 
@@ -86,7 +103,7 @@ change needs a reason from a report, a review or a failing test.
 | constraints/ | SDC by level and mode |
 | flow/ | one layout script per stage, settings by stage, flow/flow.mk |
 | tools/ | synthesis script, the tools' command lines and their versions (tools/README.rst) |
-| scripts/ | the project's own checks: scan shift, BIST on the netlist, flat timing, four-state, cell shares, chains, floorplan |
+| scripts/ | the project's own checks: scan shift and BIST on the netlists (also with SDF delays), flat timing, four-state, cell shares, chains, floorplan, drop maps |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | runs/ | run table, run records, pictures and report excerpts |
 | tests/cases/ | bad inputs that each own check must reject |
@@ -102,8 +119,14 @@ verdict. `build/` may be a link to a cache folder.
     make place-tile       # tile through global placement
     make place-top        # top through global placement
     make cts-top          # top through the clock tree
+    make gds-top          # both levels to GDS, the tile's views on the way
     make checks           # own checks on the latest stages
-    make signoff          # every level to GDS, then the sign-off command and the own checks
+    make handoff          # hand-off views of both levels in build/handoff
+    make signoff          # every level to GDS, the sign-off command, the own checks,
+                          # the drop maps and the hand-off views
+    make check-scan-top-sdf-fast check-bist-top-sdf-slow   # netlist runs with the layout's delays
+
+doc/integration.rst describes the hand-off views for chip integration.
 
 The test command, which `.ci/run` runs, is
 
