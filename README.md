@@ -85,6 +85,10 @@ Open and known weaknesses:
   limit.
 - The locked limits name `fabric_clk` and the host pins' budgets in capture
   mode, where no fabric register is clocked, so they time nothing there.
+- BIST with the fast corner's delays ran on the netlists of the e497455 layout,
+  not on the release netlists, and waives 55 timing-check violations at the
+  first stages of two synchronizers, whose metastability it does not model
+  (runs/netlist_simulations.rst).
 
 RTL freeze: the RTL was frozen at commit 4231d03, with the die outline of
 380.70 x 190.35 um (72,466 um^2) at 52% tile utilization. The global route
