@@ -84,7 +84,7 @@ run that they compare against and the delay files when they were out of date.
      - slow corner, late values
      - PASS, March C- in 20,475 core cycles, clear 2,048 cycles later, 16
        slots read 0
-     - 34 min
+     - 31 min
    * - ``make check-bist-top-sdf-fast``
      - fast corner, early values
      - PASS, March C- in 20,477 core cycles, clear 2,037 cycles later, 16
