@@ -298,7 +298,7 @@ Address map
    * - 0x00008
      - CONTROL
      - W
-     - [0] clear timestamps, [1] start BIST, [2] reset log, [3] take counter snapshot; reads 0
+     - [0] clear timestamps, [1] start BIST, [2] reset log, [3] take counter snapshot, [4] clear counters (release 1.1); reads 0
    * - 0x0000C
      - LOG_COUNT
      - R
@@ -310,23 +310,23 @@ Address map
    * - 0x00020
      - SNAP_CYCLES
      - R
-     - core cycles since reset, at the last snapshot
+     - core cycles in the interval, at the last snapshot
    * - 0x00024
      - SNAP_EVALS
      - R
-     - four-state evaluations (64 per valid bundle), at the snapshot
+     - four-state evaluations (64 per valid bundle) in the interval, at the snapshot
    * - 0x00028
      - SNAP_TAKEN
      - R
-     - events taken by the banks, at the snapshot
+     - events taken by the banks in the interval, at the snapshot
    * - 0x0002C
      - SNAP_DROPPED
      - R
-     - events dropped in tile queues, holding registers, clears and BIST, at the snapshot
+     - events dropped in tile queues, holding registers, clears and BIST in the interval, at the snapshot
    * - 0x00030
      - SNAP_OVERFLOW
      - R
-     - check events not logged, at the snapshot
+     - check events not logged in the interval, at the snapshot
    * - 0x01000 + 8 *i*
      - LOG_LO[*i*]
      - R
@@ -348,13 +348,63 @@ The counters are 32 bits wide, start at zero after a core reset and wrap.
 Writes to read-only registers are ignored and answer OKAY. A read of CONTROL
 returns 0. An address outside the map, or an ``ahb_hsize`` other than 2, gets
 ERROR. Command bits that are written as 0 do nothing, and several command bits
-in one write act in the order snapshot, reset log, BIST, clear. A clear command
+in one write act in the order snapshot, clear counters, reset log, BIST,
+clear. A clear command
 during a clear or BIST, and a BIST command during BIST, are ignored. A BIST
 command during a clear stops the clear and starts BIST.
 
 A command written over AHB-Lite acts at the fifth core edge after the
 host side raises its request, before the host sees OKAY. A snapshot holds the
 counts up to the cycle before it acts.
+
+Counter intervals
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the counter clear, CONTROL[4]. The five counts behind
+SNAP_CYCLES, SNAP_EVALS, SNAP_TAKEN, SNAP_DROPPED and SNAP_OVERFLOW run over an
+interval, which starts at a core reset or a counter clear. A counter clear
+acts at the same edge as a snapshot written with it. The snapshot holds the
+counts up to the cycle before that edge, and the new interval counts from the
+cycle in which the command acts. One write of 0x18 therefore ends one interval
+and starts the next, and every core cycle, valid bundle, taken event, dropped
+event and check event not logged is counted in exactly one interval.
+
+Events reach their counters several cycles after they are taken, dropped or
+refused by the log queue, and the snapshot and the clear of these counts are
+delayed by the same number of cycles. An event falls into the interval in
+which it is taken, dropped or refused. Events dropped because a clear or BIST
+starts in the same write as the counter clear fall into the new interval.
+
+The counter clear changes nothing else. CYCLE, the snapshot registers,
+LOG_COUNT, the log, the timestamps, the entries and the event queues keep
+their contents, and a clear or BIST in progress goes on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - counter clear meets
+     - outcome
+   * - a snapshot in the same write
+     - The snapshot holds the counts of the ending interval, and the counts
+       restart from the command's cycle.
+   * - a snapshot in a later write
+     - The snapshot holds the counts from the command's cycle on.
+   * - a core reset
+     - The reset clears the counts and the snapshot registers, as without the
+       command, and the counts start at zero when it ends. A write that is
+       still waiting on the crossing when the host side's copy of the reset
+       asserts ends with ERROR, whether the command acted before the reset or
+       not, and it never acts after the reset.
+   * - a fabric reset
+     - A write that ends with ERROR because of the fabric reset may or may not
+       have acted. The core domain keeps counting.
+   * - a timestamp clear, log reset or BIST
+     - Each acts as without the counter clear. The counter clear is not
+       ignored during a clear or BIST.
+   * - a count that has wrapped
+     - The snapshot holds the count modulo 2^32. The new interval starts from
+       the command's cycle with nothing carried over from the old count.
 
 A HI read returns the latch of the last LO read of the same kind (log or
 timestamp), also during a clear or BIST, and 0 after a core reset. An address
@@ -394,6 +444,8 @@ Ordering on one resource
        still count as overflow. Later events are logged from position 0.
    * - snapshot and counting in the same cycle
      - The snapshot holds the counts up to the end of the previous cycle.
+   * - counter clear and counting in the same cycle
+     - The cycle's increments count in the new interval.
 
 Resets
 ------
