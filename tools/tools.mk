@@ -19,7 +19,9 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF*
 # The runs take seconds, so the higher effort is always worth it.
 SYNTH_EFFORT = high
 
-synth_command = $(SYNTH) tools/synth.tcl top $(1) out $(BUILD)/$(1)/synth sdc $($(1)_SDC) \
+# A build of another level's design names that design's top in <level>_TOP.
+synth_top = $(or $($(1)_TOP),$(1))
+synth_command = $(SYNTH) tools/synth.tcl top $(call synth_top,$(1)) out $(BUILD)/$(1)/synth sdc $($(1)_SDC) \
 	cell_libs "$(SYNTH_LIBS)" macro_libs "$(call macro_libs,$(1)) $($(1)_BOX_LIBS)" dont_use "$(SYNTH_DONT_USE)" \
 	lefs "$(SYNTH_LEFS) $(call macro_lefs,$(1))" wire_rc $(PLATFORM_DIR)/setRC.tcl \
 	rtl "$($(1)_RTL)" blackboxes "$($(1)_BOXES)" instances "$($(1)_INSTANCES)" \
@@ -27,9 +29,9 @@ synth_command = $(SYNTH) tools/synth.tcl top $(1) out $(BUILD)/$(1)/synth sdc $(
 
 define synth_stage
 $(BUILD)/$(1)/synth/inputs.sha: FORCE $$($(1)_BOX_LIBS)
-	$$(call stamp,$$($(1)_RTL) $$(wildcard constraints/$(1).*.sdc) /opt/signoff/sdc.tcl tools/synth.tcl $$(SYNTH_LIBS) $$(SYNTH_LEFS) $$(call macro_libs,$(1)) $$(call macro_lefs,$(1)) $$($(1)_BOX_LIBS),$$(call synth_command,$(1)) $$(SYNTH_VERSION))
+	$$(call stamp,$$($(1)_RTL) $$(wildcard constraints/$(call synth_top,$(1)).*.sdc) /opt/signoff/sdc.tcl tools/synth.tcl $$(SYNTH_LIBS) $$(SYNTH_LEFS) $$(call macro_libs,$(1)) $$(call macro_lefs,$(1)) $$($(1)_BOX_LIBS),$$(call synth_command,$(1)) $$(SYNTH_VERSION))
 
-$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha $$($(1)_BOX_LIBS)
+$(BUILD)/$(1)/synth/$(call synth_top,$(1)).v: $(BUILD)/$(1)/synth/inputs.sha $$($(1)_BOX_LIBS)
 	rm -rf $$(@D)/stages
 	$$(call synth_command,$(1)) > $$(@D)/synth.log 2>&1 || { tail -n 40 $$(@D)/synth.log; exit 1; }
 	@cat $$(@D)/figures.txt
