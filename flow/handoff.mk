@@ -6,6 +6,8 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_LEVELS = xpc_tile xpc_top
 HANDOFF_CORNERS = slow typical fast
+# the level whose settings the top's sessions load
+HANDOFF_TOP_LEVEL = xpc_top
 
 # The constraints keep their source line for the sign-off command's port
 # budget helper, which is installed with that command and not handed over.
@@ -79,7 +81,7 @@ $(HANDOFF_WORK)/xpc_top_$(1).lib.sha: FORCE $(HANDOFF_VIEW_SDC) $(HANDOFF)/xpc_t
 	$$(call stamp,flow/handoff.tcl $(TOP_TIMING) $(TOP_BUILD)/final/xpc_top.odb $(HANDOFF_VIEW_SDC) $(HANDOFF)/xpc_top_$(1).spef,handoff views $(1) $$(PNR_VERSION) threads $$(PNR_THREADS))
 
 $(HANDOFF)/xpc_top_$(1).lib: $(HANDOFF_WORK)/xpc_top_$(1).lib.sha
-	mkdir -p $$(@D) && CORNERS=$(1) LEVEL=xpc_top HANDOFF=$(HANDOFF) VIEW_SDC=$(HANDOFF_WORK)/sdc SPEF=$(HANDOFF)/xpc_top_$(1).spef \
+	mkdir -p $$(@D) && CORNERS=$(1) LEVEL=$(HANDOFF_TOP_LEVEL) HANDOFF=$(HANDOFF) VIEW_SDC=$(HANDOFF_WORK)/sdc SPEF=$(HANDOFF)/xpc_top_$(1).spef \
 		$$(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/xpc_top_$(1).log 2>&1 || { tail -n 40 $(HANDOFF_WORK)/xpc_top_$(1).log; false; }
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(corner))))
@@ -106,7 +108,7 @@ $(HANDOFF_COMPARE)/$(1)_$(2).sha: FORCE $(HANDOFF_VIEW_SDC) $(HANDOFF)/xpc_top_$
 		$(HANDOFF)/xpc_top_$(1).lib $(HANDOFF)/xpc_top_$(1).spef,compare $(1) $(2) $$(PNR_VERSION) threads $$(PNR_THREADS))
 
 $(HANDOFF_COMPARE)/$(1)_$(2).txt: $(HANDOFF_COMPARE)/$(1)_$(2).sha
-	CORNERS=$(1) MODE=$(2) LEVEL=xpc_top LIBRARY=$(HANDOFF)/xpc_top_$(1).lib SPEF=$(HANDOFF)/xpc_top_$(1).spef \
+	CORNERS=$(1) MODE=$(2) LEVEL=$(HANDOFF_TOP_LEVEL) LIBRARY=$(HANDOFF)/xpc_top_$(1).lib SPEF=$(HANDOFF)/xpc_top_$(1).spef \
 		VIEW_SDC=$(HANDOFF_WORK)/sdc REPORTS=$(HANDOFF_COMPARE)/$(1)_$(2).rpt TABLE=$$@ \
 		$$(PNR) flow/handoff_compare.tcl > $(HANDOFF_COMPARE)/$(1)_$(2).log 2>&1 || { tail -n 40 $(HANDOFF_COMPARE)/$(1)_$(2).log; false; }
 endef
