@@ -52,25 +52,32 @@ endif
 .PHONY: all
 all: synth equivalence $(FLOW_TARGETS)
 include scripts/checks.mk
+include eco/eco.mk
 
 # sign-off
 # Every level is built to GDS and judged by the sign-off command, each in
 # every mode, then the shift workload's power and drop and the project's own
-# checks run. Every step runs, and the target fails if any of them failed.
-# SIGNOFF_FLAGS may add --record or --release to the runs of both levels.
-# The hand-off views and the drop maps are made from the same runs.
+# checks run. Release 1.1, the ECO on the top of release 1.0, is built and
+# judged in the same way after the release it starts from. Every step runs,
+# and the target fails if any of them failed. SIGNOFF_FLAGS may add --record
+# or --release to the full runs. The hand-off views and the drop maps are
+# made from the same runs.
 SIGNOFF_JOBS = 4
 SIGNOFF_FLAGS =
 signoff_steps = \
 	"signoff run signoff/xpc_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"signoff run signoff/xpc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	"signoff run signoff/xpc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"signoff run signoff/xpc_tile.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)" \
 	"signoff run signoff/xpc_top.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)" \
+	"signoff run signoff/xpc_top_eco.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)" \
 	"$(MAKE) -k checks check-floorplan-tile check-floorplan-top" \
-	"$(MAKE) ir-maps" \
-	"$(MAKE) handoff handoff-compare"
+	"$(MAKE) checks-eco" \
+	"$(MAKE) ir-maps ir-maps-eco" \
+	"$(MAKE) handoff handoff-compare" \
+	"$(MAKE) handoff-eco"
 
 .PHONY: signoff
-signoff: gds-tile views-tile gds-top
+signoff: gds-tile views-tile gds-top gds-eco
 	@failed=0; for step in $(signoff_steps); do echo "=== $$step"; sh -c "$$step" || failed=$$((failed + 1)); done; \
 	if [ $$failed -gt 0 ]; then echo "signoff: $$failed step(s) failed"; exit 1; fi; echo "signoff: every step passed"
