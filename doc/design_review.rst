@@ -12,6 +12,13 @@ column, which the global route of the top called for (B1), was reviewed in
 the same way and added B2 to B5. The move of the log to the west end of row
 4, with the shifted pin ranges, was reviewed in the same way and added L1 to
 L3.
+The counter clear of release 1.1 was reviewed before it was made, from the
+requirements, doc/interface.rst and the change alone, with concrete cases
+worked through the RTL cycle by cycle: a clear with a snapshot in one write
+at full load, a clear alone, a clear meeting each reset, a timestamp clear,
+a log reset and BIST, and a clear at a counter wrap. It added C1 to C3, all
+of the specification's wording, and found that in every case worked each
+increment falls into exactly one interval.
 The table keeps each case, its severity, the fix, and the test or run that
 covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
 
@@ -271,3 +278,28 @@ covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
      - The straps of the top grid cross every SRAM, the log included, and the
        plan says so. The grid stage connects the log's M4 pins to M5.
      - grid stage check of the top; sign-off grid and ir of the top
+   * - C1
+     - A tile-queue drop and a holding-register drop in the same cycle before
+       a write of 0x18 land in different intervals: the tile reports its
+       drops one cycle late, and the snapshot of release 1.0 already splits
+       them so. The draft said that every event falls into the interval in
+       which it is dropped.
+     - minor
+     - No change to the RTL, whose clear is aligned as the snapshot is. The
+       specification gives the boundary of each count (Counter intervals).
+     - bench ``test=counter_clear_split``
+   * - C2
+     - The draft did not say which cycle of each count decides its interval,
+       and bundles and taken events of the same cycle before the command
+       fall on different sides.
+     - minor
+     - A table of the boundary of each count relative to the edge at which
+       the command acts.
+     - bench ``test=counter_clear_split``
+   * - C3
+     - At full load the first interval after a core reset gives SNAP_CYCLES
+       one more than SNAP_EVALS / 64, and an interval started by a clear
+       gives them equal, which the draft did not say.
+     - minor
+     - The specification states both.
+     - bench ``test=counter_clear_load``

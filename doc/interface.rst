@@ -363,17 +363,44 @@ Counter intervals
 Release 1.1 adds the counter clear, CONTROL[4]. The five counts behind
 SNAP_CYCLES, SNAP_EVALS, SNAP_TAKEN, SNAP_DROPPED and SNAP_OVERFLOW run over an
 interval, which starts at a core reset or a counter clear. A counter clear
-acts at the same edge as a snapshot written with it. The snapshot holds the
-counts up to the cycle before that edge, and the new interval counts from the
-cycle in which the command acts. One write of 0x18 therefore ends one interval
-and starts the next, and every core cycle, valid bundle, taken event, dropped
-event and check event not logged is counted in exactly one interval.
+acts at the same edge *A* as a snapshot written with it, the fifth core edge
+after the host side raises its request. One write of 0x18 therefore ends one
+interval and starts the next, and every core cycle, valid bundle, taken event,
+dropped event and check event not logged is counted in exactly one interval.
 
-Events reach their counters several cycles after they are taken, dropped or
-refused by the log queue, and the snapshot and the clear of these counts are
-delayed by the same number of cycles. An event falls into the interval in
-which it is taken, dropped or refused. Events dropped because a clear or BIST
-starts in the same write as the counter clear fall into the new interval.
+Each count reaches its counter several cycles after its source, and the
+snapshot and the clear of each count are delayed to match. The interval that
+ends at edge *A* holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - count
+     - up to
+   * - core cycles
+     - edge *A*; the next interval counts from edge *A* + 1
+   * - valid bundles
+     - the bundle sampled at edge *A* - 2
+   * - events taken by the banks
+     - phase-0 cycle *A* - 1
+   * - events dropped at a holding register, by a clear or by BIST
+     - cycle *A* - 1
+   * - events dropped by a tile queue
+     - cycle *A* - 2, because a tile reports its drops one cycle late
+   * - check events not logged
+     - events offered to the log queue in phase-1 cycle *A* - 1
+
+Events dropped because a clear or BIST starts in the same write as the counter
+clear therefore fall into the new interval.
+
+The first interval after a core reset holds one core cycle more than it has
+bundle slots, because its core-cycle count starts at the fourth edge after
+``core_rst_n`` rises and its first bundle is sampled at the third. At full
+load, with a valid bundle in every cycle from the first one that counts, the
+first interval after a reset gives
+SNAP_EVALS = 64 (SNAP_CYCLES - 1), and an interval that starts at a counter
+clear gives SNAP_EVALS = 64 SNAP_CYCLES.
 
 The counter clear changes nothing else. CYCLE, the snapshot registers,
 LOG_COUNT, the log, the timestamps, the entries and the event queues keep
@@ -445,7 +472,7 @@ Ordering on one resource
    * - snapshot and counting in the same cycle
      - The snapshot holds the counts up to the end of the previous cycle.
    * - counter clear and counting in the same cycle
-     - The cycle's increments count in the new interval.
+     - As stated under Counter intervals.
 
 Resets
 ------
