@@ -143,7 +143,7 @@ proc resolve {reference} {
             }
         }
         new {
-            set net [[[$block findInst $name] findITerm QN] getNet]
+            set net [[[$block findInst [string map {[ \\[ ] \\]} $name]] findITerm QN] getNet]
         }
         port {
             set net [port_net $name]
@@ -171,7 +171,8 @@ foreach entry $eco_new_registers {
     if {$twin eq ""} {
         error "$master of $name has no scan twin"
     }
-    set register [odb::dbInst_create $block [$db findMaster $twin] $name]
+    # bus brackets are escaped in a flat name, as in the released registers
+    set register [odb::dbInst_create $block [$db findMaster $twin] [string map {[ \\[ ] \\]} $name]]
     set net [odb::dbNet_create $block eco_[regsub -all {\W} $name _]]
     [$register findITerm QN] connect $net
     touch $net
