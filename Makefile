@@ -58,26 +58,37 @@ include eco/eco.mk
 # Every level is built to GDS and judged by the sign-off command, each in
 # every mode, then the shift workload's power and drop and the project's own
 # checks run. Release 1.1, the ECO on the top of release 1.0, is built and
-# judged in the same way after the release it starts from. Every step runs,
-# and the target fails if any of them failed. SIGNOFF_FLAGS may add --record
-# or --release to the full runs. The hand-off views and the drop maps are
-# made from the same runs.
+# judged in the same way. The tile goes first, since the top's runs read its
+# verdict and its shift power. The runs of the top, of the ECO and the own
+# checks then go side by side, each with its log in SIGNOFF_LOGS, which is
+# printed when all have ended. Every step runs, and the target fails if any of
+# them failed. SIGNOFF_FLAGS may add --record or --release to the full runs.
+# The hand-off views and the drop maps are made from the same runs.
 SIGNOFF_JOBS = 4
 SIGNOFF_FLAGS =
-signoff_steps = \
+SIGNOFF_LOGS = $(BUILD)/signoff_logs
+signoff_first = \
 	"signoff run signoff/xpc_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	"signoff run signoff/xpc_tile.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)"
+signoff_together = \
 	"signoff run signoff/xpc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"signoff run signoff/xpc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-	"signoff run signoff/xpc_tile.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)" \
+	"$(MAKE) -k checks check-floorplan-tile check-floorplan-top" \
+	"$(MAKE) checks-eco"
+signoff_after = \
 	"signoff run signoff/xpc_top.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)" \
 	"signoff run signoff/xpc_top_eco.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)" \
-	"$(MAKE) -k checks check-floorplan-tile check-floorplan-top" \
-	"$(MAKE) checks-eco" \
 	"$(MAKE) ir-maps ir-maps-eco" \
 	"$(MAKE) handoff handoff-compare" \
 	"$(MAKE) handoff-eco"
 
 .PHONY: signoff
 signoff: gds-tile views-tile gds-top gds-eco
-	@failed=0; for step in $(signoff_steps); do echo "=== $$step"; sh -c "$$step" || failed=$$((failed + 1)); done; \
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); failed=0; \
+	for step in $(signoff_first); do echo "=== $$step"; sh -c "$$step" || failed=$$((failed + 1)); done; \
+	number=0; for step in $(signoff_together); do number=$$((number + 1)); \
+		{ sh -c "$$step" > $(SIGNOFF_LOGS)/$$number.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$number.status; } & done; wait; \
+	number=0; for step in $(signoff_together); do number=$$((number + 1)); echo "=== $$step"; cat $(SIGNOFF_LOGS)/$$number.log; \
+		[ "$$(cat $(SIGNOFF_LOGS)/$$number.status)" = 0 ] || failed=$$((failed + 1)); done; \
+	for step in $(signoff_after); do echo "=== $$step"; sh -c "$$step" || failed=$$((failed + 1)); done; \
 	if [ $$failed -gt 0 ]; then echo "signoff: $$failed step(s) failed"; exit 1; fi; echo "signoff: every step passed"
