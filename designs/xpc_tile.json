@@ -54,7 +54,7 @@
     "plusargs": [
       "+test=review",
       "+test=rearm",
-      "+test=host",
+      "+test=host +verilator+rand+reset+1",
       "+test=bist",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -450,11 +450,17 @@
   // resets only the fabric side, and checks the counters read over AHB-Lite against a model that
   // starts from the same state, then again past the next carry. The netlists do the same from their
   // all-ones start. Any other start leaves the counters undefined until the first core reset, so the
-  // check is skipped with a note.
+  // run fails. Gate simulation repeats every run from random fills by adding +verilator+rand+reset+2
+  // to the run's own arguments, and only there, with the all-ones start also asked for, is the check
+  // left out with a note.
   task automatic check_power_up_counters();
     xpc_model model;
     if (fill_witness !== '1) begin
-      $display("power-up counters not checked: the registers did not start at one");
+      if ($test$plusargs("verilator+rand+reset+1") && $test$plusargs("verilator+rand+reset+2")) begin
+        $display("power-up counters not checked: a random fill replaced the all-ones start");
+      end else begin
+        fail("power-up counters not checked, because the registers did not start at one (the host run needs +verilator+rand+reset+1)");
+      end
       return;
     end
     core_rst_n = 1;

@@ -74,10 +74,11 @@ Open and known weaknesses:
 - The timing views' clock-to-output arcs leave out the 5% derate, so the chip
   must derate the block as the top derates its tiles
   (runs/xpc_top_timing_model.rst, doc/integration.rst).
-- The counter wrap is tested from an all-ones power-up only. The host run's
-  check is skipped, with a note in the log, when the simulator does not fill
-  registers with ones, and the carries into the upper chunks are seen only at
-  that start.
+- The counter wrap is tested from an all-ones power-up only, which the host
+  run of both levels asks for, and the carries into the upper chunks are seen
+  only at that start. A host run that starts otherwise fails. Gate simulation
+  from random fills is the one exception, and there the check is left out
+  with a note in the log.
 - The top's hold margin is small: +3.8 ps in shift at FF on the instruction
   inputs.
 - The flow's extraction reads the far end of long held wires up to 15% faster
