@@ -152,6 +152,99 @@
     expect_slot(3, 0, 1, 6'd3, cycle, "X source");
   endtask
 
+  // Unknown operands that the table masks or needs, in every lane of tile 0 (global lanes 0, 4, ..., 28).
+  // There entry 1 is unknown, entry 2 known 1 and entry 3 known 0. A broadcast read sees the result of
+  // the bundle five steps ahead, so lanes 35, 39, 43 and 47 are X sources at that step, while lane 51
+  // broadcasts a known 1 and lane 55 a known 0 throughout. A source of -1 stands for the own lane.
+  typedef struct {
+    string name;
+    bit [15:0] table_bits;
+    bit [7:0] select [4];
+    int source;
+    int step;
+  } masking_case_t;
+
+  task automatic check_source_masking();
+    bit [31:0] first;
+    bit [31:0] cycle;
+    int base;
+    int lane;
+    int source;
+    int index;
+    bit [31:0] slot_low;
+    bit [31:0] slot_high;
+    bit [31:0] log_low;
+    bit [31:0] log_high;
+    bit error;
+    int x_lanes [4] = '{35, 39, 43, 47};
+    bit [7:0] own_x = 8'd1;
+    bit [7:0] own_one = 8'd2;
+    bit [7:0] own_zero = 8'd3;
+    bit [7:0] bcast_one = 8'(128 + 51);
+    bit [7:0] bcast_zero = 8'(128 + 55);
+    masking_case_t cases [6];
+
+    // rows are op0 + 2 op1 + 4 op2 + 8 op3
+    cases[0] = '{"op0 to op2 own and masked, op3 broadcast", 16'hFF00, '{own_x, own_x, own_x, 8'(128 + 35)}, 35, 24};
+    cases[1] = '{"op0 to op2 broadcast and masked, op3 own", 16'hFF00, '{8'(128 + 35), 8'(128 + 39), 8'(128 + 43), own_x}, -1, 56};
+    cases[2] = '{"op0 broadcast, needed with op3 at 1", 16'hAA00, '{8'(128 + 35), own_zero, own_one, own_x}, 35, 88};
+    cases[3] = '{"op0 own, needed with op3 at 0", 16'h00AA, '{own_x, bcast_zero, bcast_one, 8'(128 + 47)}, -1, 120};
+    cases[4] = '{"op1 broadcast, needed with op3 at 1", 16'h0800, '{own_one, 8'(128 + 39), bcast_zero, own_x}, 39, 28};
+    cases[5] = '{"op2 own, needed with op3 at 0", 16'h0020, '{bcast_one, own_zero, own_x, 8'(128 + 43)}, -1, 60};
+
+    // bursts of eight events 32 steps apart, which the tile's sender empties before the next
+    wait_directed();
+    first = emulated_now() + 1;
+    base = reference().log_count;
+    for (int c = 0; c < 2; c++) begin
+      clear_steps();
+      for (int s = 0; s < ENTRIES; s++) set_lane(s, 51, lane_word(16'hFFFF, 8'd0, 8'd0, 8'd0, 8'd0, 0, 0));
+      for (int j = 0; j < 8; j++) begin
+        set_lane(1, 4 * j, lane_word(16'h0, 8'd0, 8'd0, 8'd0, 8'd0, 1, 0));
+        set_lane(2, 4 * j, lane_word(16'hFFFF, 8'd0, 8'd0, 8'd0, 8'd0, 0, 0));
+      end
+      for (int k = 4 * c; k < 4 * c + 4 && k < 6; k++) begin
+        foreach (x_lanes[i]) set_lane(cases[k].step - 5, x_lanes[i], lane_word(16'h0, 8'd0, 8'd0, 8'd0, 8'd0, 1, 0));
+        for (int j = 0; j < 8; j++) begin
+          set_lane(cases[k].step, 4 * j, lane_word(cases[k].table_bits, cases[k].select[0], cases[k].select[1],
+                                                   cases[k].select[2], cases[k].select[3], 0, 1));
+        end
+      end
+      push_cycle();
+    end
+    drain();
+
+    ahb_list.delete();
+    foreach (cases[k]) begin
+      for (int j = 0; j < 8; j++) begin
+        add_slot_read(ENTRIES * 4 * j + cases[k].step);
+        add_log_read(base + 8 * k + j);
+      end
+    end
+    host();
+    foreach (cases[k]) begin
+      cycle = first + (k < 4 ? 0 : 1);
+      for (int j = 0; j < 8; j++) begin
+        lane = 4 * j;
+        source = cases[k].source < 0 ? lane : cases[k].source;
+        index = 4 * (8 * k + j);
+        slot_low = ahb_list[index].rdata;
+        slot_high = ahb_list[index + 1].rdata;
+        log_low = ahb_list[index + 2].rdata;
+        log_high = ahb_list[index + 3].rdata;
+        error = ahb_list[index].error || ahb_list[index + 1].error || ahb_list[index + 2].error || ahb_list[index + 3].error;
+        if (error || slot_high != {25'd0, 1'b1, 6'(source)} || slot_low != cycle) begin
+          fail($sformatf("%s: slot lane %0d step %0d reads error %0b hi %08x lo %08x, expected source %0d cycle %0d",
+                         cases[k].name, lane, cases[k].step, error, slot_high, slot_low, source, cycle));
+        end
+        if (error || log_high != {12'd0, 1'b1, 6'(source), 7'(cases[k].step), 6'(lane)} || log_low != cycle) begin
+          fail($sformatf("%s: log %0d reads error %0b hi %08x lo %08x, expected lane %0d step %0d source %0d cycle %0d",
+                         cases[k].name, base + 8 * k + j, error, log_high, log_low, lane, cases[k].step, source, cycle));
+        end
+      end
+    end
+  endtask
+
   // check points in several banks in one step, then bursts that overflow the queues and the log
   task automatic check_burst();
     bit [31:0] cycle;
@@ -234,6 +327,7 @@
     wait_not_busy();
     check_register_map();
     check_source_rule();
+    check_source_masking();
     check_burst();
     check_latch_rule();
     check_read_race();
