@@ -245,6 +245,48 @@
     end
   endtask
 
+  // One event at a time from an idle sender, in each lane of tile 0 in turn, with the event path empty
+  // and 32 invalid bundles ahead of the event's bundle. A slot read races each first write, launched
+  // from 20 cycles ahead of the bundle to 8 after it, and the model judges it against the write's edge.
+  task automatic check_idle_sender();
+    bit [31:0] cycle;
+    bit [3199:0] data;
+    int base;
+    int step;
+    int unwritten;
+    int written;
+    longint start;
+    bit [31:0] low_word;
+    bit [31:0] high_word;
+    bit error;
+    wait_directed();
+    cycle = emulated_now();
+    base = reference().log_count;
+    unwritten = 0;
+    written = 0;
+    for (int j = 0; j < 8; j++) begin
+      step = 11 + 16 * j;
+      data = '0;
+      data[50 * 4 * j +: 50] = lane_word(16'h0, 8'd0, 8'd0, 8'd0, 8'd0, 1, 1);
+      drain();
+      start = directed_taken;
+      push_idle(32);
+      push_bundle(7'(step), data);
+      push_idle(12);
+      wait (directed_taken >= start + 33 + 4 * j - 20);
+      read_slot(ENTRIES * 4 * j + step, low_word, high_word, error);
+      if (!error && high_word[6]) written++;
+      else if (!error) unwritten++;
+    end
+    drain();
+    $display("idle sender: %0d reads before the write, %0d after", unwritten, written);
+    if (unwritten == 0 || written == 0) fail("idle sender: the reads never hit both sides of the write");
+    for (int j = 0; j < 8; j++) begin
+      expect_slot(4 * j, 11 + 16 * j, 1, 6'(4 * j), cycle, "event from an idle sender");
+      expect_log(base + j, 4 * j, 11 + 16 * j, 6'(4 * j), 1, cycle, "event from an idle sender");
+    end
+  endtask
+
   // check points in several banks in one step, then bursts that overflow the queues and the log
   task automatic check_burst();
     bit [31:0] cycle;
@@ -328,6 +370,7 @@
     check_register_map();
     check_source_rule();
     check_source_masking();
+    check_idle_sender();
     check_burst();
     check_latch_rule();
     check_read_race();
