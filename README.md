@@ -17,8 +17,8 @@ Release 1.0 is commit 003f983. Its design, constraints and flow are those of
 0640d58, from a clean checkout of which `make signoff SIGNOFF_FLAGS=--record`
 rebuilt both levels to GDS and ran every check (runs/release.rst). 003f983
 adds the figures that run recorded, and `signoff run --release` passed on
-both levels there. The later commits add records, documents and two
-corrections to the testbench of the scan run with delays.
+both levels there. The later commits add records, documents, checks in the
+bench and two corrections to the testbench of the scan run with delays.
 
 | level | verdict | run |
 |---|---|---|
@@ -49,7 +49,7 @@ Every figure is from the make signoff run above unless the row names another.
 | evaluations per cycle | 64 | 64 | bench test=workload |
 | events absorbed per cycle | 2 | 2.00 | bench test=saturation |
 | placed cells | about 223,000 (corrected to 188,146 in doc/spec.rst) | 188,146 with the tiles | make check-cells-top |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | top sign-off |
+| mutants caught | 85% of 30, 70% of 20 | tile 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | `signoff run --only mutants` of each level on a8f1ccf |
 | RTL coverage | 90% lines and branches | 99.7% and 99.6% | top sign-off |
 
 ## Status
@@ -79,6 +79,11 @@ Open and known weaknesses:
   only at that start. A host run that starts otherwise fails. Gate simulation
   from random fills is the one exception, and there the check is left out
   with a note in the log.
+- The tile's mutant check keeps one survivor, the event queue's `busy` flag
+  stuck at 1. It changes the tile's outputs only after a tile reset shorter
+  than four cycles, which the 20 ns minimum reset rules out. Even then it
+  changes only `out_ev_beat` while `out_ev_first` is low, which the beat
+  receiver ignores, so the top's bench cannot catch it.
 - The top's hold margin is small: +3.8 ps in shift at FF on the instruction
   inputs.
 - The flow's extraction reads the far end of long held wires up to 15% faster
