@@ -56,6 +56,16 @@ starts a layout stage. It stops with a message when the stage behind a view is
 out of date, so a view is rebuilt by running the target in its row and then
 ``make handoff``.
 
+Release 1.1 adds the counter clear (CONTROL[4], doc/interface.rst) as an ECO
+on the routed top of release 1.0. ``make handoff-eco`` writes its views, in
+the same files and with a manifest of their own, into build/eco/handoff/, and
+``make gds-eco`` and ``make final-eco`` make the layout and netlist behind
+them. The pins, the outline, the power grid and the clock tree of release 1.0
+are kept, and so is the place of every cell but the 249 that the change leaves
+without loads. The tile and its views are those of release 1.0, so the chip's
+floorplan and pin plan do not change. The block's netlist, parasitics and
+timing views do.
+
 The abstract closes every layer over the whole block, M8 and M9 included, so
 the chip routes nothing over it. A timing view holds the functional and the
 shift clocks side by side and serves every mode. Its setup and hold checks

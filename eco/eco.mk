@@ -102,3 +102,14 @@ handoff-eco: $(ECO_TILE)
 ir-maps-eco:
 	$(MAKE) ir-map-top-func ir-map-top-shift IR_MAP_BUILD=$(ECO_ROOT)/ir_maps \
 		IR_MAP_TOP_FUNC=$(BUILD)/signoff/xpc_top_eco IR_MAP_TOP_SHIFT=$(BUILD)/signoff/xpc_top_eco-shift
+
+# picture of the cells that the ECO added and removed
+ECO_PICTURE_LEFS = $(CHECK_LEFS) $(TILE_BUILD)/views/xpc_tile.lef
+
+$(ECO_BUILD)/xpc_top_eco.png: $(ECO_BUILD)/final/xpc_top.odb eco/picture.py
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd start_def=$(TOP_BUILD)/final/xpc_top.def \
+		-rd final_def=$(ECO_BUILD)/final/xpc_top.def -rd lef_files="$(ECO_PICTURE_LEFS)" -rd picture_file=$@ \
+		-r eco/picture.py > $(ECO_BUILD)/picture.log 2>&1 || { tail -n 20 $(ECO_BUILD)/picture.log; false; }
+
+.PHONY: image-eco
+image-eco: $(ECO_BUILD)/xpc_top_eco.png
