@@ -99,34 +99,82 @@ applied and every one of the 188,138 instances was fully timed. No timing
 check was violated, except at the first stages of the host crossing's
 synchronizers in the BIST run at the fast corner (below).
 
-Release netlists
-----------------
+Release 1.0 netlists
+--------------------
 
-The runs with delays were repeated on the final netlists of the release run
-(runs/release.rst, layout with the last ECO stage), in its build folder:
+All four runs with delays were repeated on the final netlists of release 1.0
+(runs/release.rst, layout with the last ECO stage), rebuilt in the build
+folder. The top's final DEF has the release run's digest, and the tile's
+netlist is the one above. The files did not change while the runs lasted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256, first 12 digits
+   * - ``build/xpc_tile/final/xpc_tile.v``
+     - 8a7a18d49787
+   * - ``build/xpc_top/final/xpc_top.v``
+     - fe89c8cce0ad
+   * - ``build/xpc_top/final/xpc_top.def``
+     - f9e4381c6568
+
+Times are counted as above. The slow scan run also wrote the top's slow
+delay file, and the top's fast file had been written by the bad input's run
+(below). Other jobs ran on the machine at the same time.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - result
-   * - ``make check-scan-top-sdf-fast``
-     - PASS, 32 chains of 1,138 to 1,141 flops as without delays, every bit
-       intact over 1,397 shifts, two capture pulses in every group, no
-       timing-check violation (4,804,035 IOPATH, 656,127 INTERCONNECT and
-       1,556,121 timing-check rows applied)
+     - time
    * - ``make check-scan-top-sdf-slow``
-     - PASS, the same; with the testbench of f56e287. With the testbench of
-       0640d58, whose free clocks start with the static pins, the run failed
-       on one SRAM setup check at bank 2, 0.35 ps short, while an enable
-       still settled from those pins
+     - PASS, 32 chains of 1,138 to 1,141 flops as without delays, 17
+       inverting, every bit intact over 1,397 shifts, two capture pulses in
+       every group and none on the host clock, no timing-check violation
+     - 10.2 min
+   * - ``make check-scan-top-sdf-fast``
+     - PASS, the same
+     - 11.2 min
    * - ``make check-bist-top-sdf-slow``
      - PASS, March C- on all five SRAMs in 20,475 core cycles, clear 2,048
-       cycles later, no timing-check violation
+       cycles later, 16 slots read 0, no timing-check violation
+     - 35.9 min
    * - ``make check-bist-top-sdf-fast``
-     - not run on the release netlists for lack of time; passed on the
-       e497455 layout above, with 55 violations at synchronizer first stages
-       waived
+     - PASS, March C- on all five SRAMs in 20,477 core cycles, clear 2,037
+       cycles later, 16 slots read 0, 55 timing-check violations waived at
+       2 synchronizer first stages
+     - 34.8 min
+
+Every annotation check passed with the row counts given above. The waived
+violations of the fast BIST run, from its ``waivers.rpt``, are the same as
+on the e497455 layout, flop by flop and check by check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - check
+     - violations
+   * - ``u_ahb.u_acknowledge_sync.stage1``
+     - setup
+     - 31
+   * - ``u_ahb.u_acknowledge_sync.stage1``
+     - hold
+     - 9
+   * - ``u_host.u_request_sync.stage1``
+     - setup
+     - 15
+
+Each of these is the first stage of a two-stage synchronizer, which samples
+an asynchronous or other-clock input at any phase. Static timing cuts the
+crossing and the second stage resolves it.
+
+An earlier slow scan run on the release netlists, with the testbench of
+0640d58 whose free clocks start with the static pins, failed on one SRAM
+setup check at bank 2, 0.35 ps short, while an enable still settled from
+those pins.
 
 Scan chains
 -----------
@@ -202,9 +250,11 @@ violations, all at two such flops: 15 setup violations at
 ``u_host.u_request_sync.stage1`` and 31 setup and 9 hold violations at
 ``u_ahb.u_acknowledge_sync.stage1``. Static timing
 cuts these paths and the second stage takes the settled value, so the check
-waives violations at the six first stages named ``*sync.stage1*`` and prints
-their count. Their outputs are not made unknown, so the run does not model
-a metastable first stage.
+waives violations at the six first stages named ``*sync.stage1*``. Each run
+lists them in ``waivers.rpt`` beside ``violations.rpt``, one row per
+instance and check with its count and reason, and its PASS line gives the
+number of violations and of instances. Their outputs are not made unknown,
+so the run does not model a metastable first stage.
 
 Delay files
 -----------
@@ -260,6 +310,10 @@ Bad inputs
    * - ``make check-bist-top-sdf-slow SDF_EXTRA=tests/cases/sdf_bist_late_address.sdf``
      - FAIL, BIST reports a failure in bank 0 (STATUS 0x1d), and no timing
        check is violated
+   * - ``make check-scan-top-sdf-fast SDF_EXTRA=tests/cases/sdf_scan_long_hold.sdf``
+     - FAIL, 154 timing-check violations outside the waived instances, all
+       hold checks at ``u_tile0.bcast_q[0]``, whose SI hold limit the case
+       sets to 300 ps. The shift itself passes, and ``waivers.rpt`` is empty
 
 The existing checks and their cases were run again after the bench and
 model changes: ``check-scan-tile``, ``check-scan-top``, ``check-bist-top``

@@ -9,9 +9,11 @@ SDF_NETLISTS = $(xpc_tile_CHECK_NETLIST) $(xpc_top_CHECK_NETLIST)
 SDF_LOCK = $(SDF_BUILD)/simulation.lock
 
 # The first stage of each two-stage synchronizer samples the other clock at
-# any phase, which static timing cuts, so its violations are waived and
-# counted apart.
+# any phase, which static timing cuts, so its violations are waived. Each run
+# lists them by instance and check in waivers.rpt beside violations.rpt.
 SDF_ASYNC_STAGES = sync[.]stage1[$$]
+SDF_ASYNC_REASON = first stage of a two-stage synchronizer that samples an asynchronous or other-clock input at any phase; \
+	static timing cuts the crossing and the second stage resolves it
 
 # SDF_EXTRA names an SDF file that is read after the layout's, such as a case
 # under tests/cases.
@@ -52,9 +54,10 @@ sdf-top: $(foreach corner,$(SDF_CORNERS),$(SDF_BUILD)/xpc_top_joined_$(corner).s
 sdf_scopes = $(1).dut=$(SDF_BUILD)/xpc_top_joined_$(2).sdf $(if $(SDF_EXTRA),$(1).dut=$(SDF_EXTRA))
 
 define sdf_simulation
+@rm -f $(3)/annotation.log $(3)/waivers.rpt
 @scripts/verdict.sh $(1) $(2) $(3)/simulation.log "$(6) corner, from $(strip $(SDF_NETLISTS))$(if $(SDF_EXTRA), with $(SDF_EXTRA))" \
 	flock $(SDF_LOCK) $(call check_sim_sdf,$(3)/files.f,$(4),$(5),$(SDF_DELAYS_$(6)),$(call sdf_scopes,$(4),$(6)),$(3)/violations.rpt,$(xpc_top_MACROS))
-@scripts/verdict.sh $(1) sdf $(3)/annotation.log "" $(call sdf_summary,$(3)/simulation.log,$(3)/violations.rpt,$(SDF_ASYNC_STAGES))
+@scripts/verdict.sh $(1) sdf $(3)/annotation.log "" $(call sdf_summary,$(3)/simulation.log,$(3)/violations.rpt,$(SDF_ASYNC_STAGES),$(3)/waivers.rpt,$(SDF_ASYNC_REASON))
 endef
 
 # The scan run repeats check-scan-top, whose chain lengths it must find, and
