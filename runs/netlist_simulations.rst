@@ -95,8 +95,10 @@ run that they compare against and the delay files when they were out of date.
 Each run with delays also passed its annotation check: every one of the
 4,803,821 IOPATH rows (4,804,035 at the fast corner, whose libraries have a
 few more arcs), 656,127 INTERCONNECT rows and 1,556,121 timing-check rows was
-applied and every one of the 188,138 instances was fully timed. No timing
-check was violated, except at the first stages of the host crossing's
+applied to a cell of the design. Whether every instance of the netlists was
+timed was not checked: the summary had a clause for it, but the simulator's
+report carries no figure for it, so the clause never acted and was removed.
+No timing check was violated, except at the first stages of the host crossing's
 synchronizers in the BIST run at the fast corner (below).
 
 Release 1.0 netlists
