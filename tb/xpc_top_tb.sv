@@ -765,6 +765,8 @@ module xpc_top_tb;
     if (rule == RESULT_ERROR && !transfer.error) begin
       fail($sformatf("OKAY for %s", transfer_text(transfer)));
     end
+    // a core reset between the response and this check leaves only models that start after it
+    if (core_resource && core_live && reference() != null && reference().first_edge > transfer.core_b) touched = 1;
 
     // snapshot and commands
     if (transfer.write) begin
