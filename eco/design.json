@@ -85,15 +85,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=review",
-      "+test=rearm",
+      "+test=rearm +then=counter_clear",
       "+test=host +verilator+rand+reset+1",
       "+test=bist",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=resets +first=core +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=resets +first=both +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=resets +first=both +verilator+rand+reset+2 +verilator+seed+9 +then=counter_clear_resets",
       "+test=workload",
-      "+test=saturation",
+      "+test=saturation +then=counter_clear_load +then_seed=3",
       "+test=capture",
       "+test=shift"
     ]

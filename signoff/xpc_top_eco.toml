@@ -156,3 +156,20 @@ reason = "in test mode the synchronizers are bypassed and the tester holds the c
 scheme = "static"
 from = ["scan_in"]
 reason = "scan_in carries data only in shift. In the other modes scan_en deselects every SI pin and the tester holds the pins."
+
+# wrong implementations of the counter clear, planted in the patched copy
+[[fault]]
+patch = "eco/faults/1_event_clear_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/2_restart_from_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/3_carry_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/4_command_bit3.patch"
+fails = "bench"
