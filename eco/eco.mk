@@ -92,10 +92,17 @@ gds-eco: $(ECO_BUILD)/final/xpc_top.gds
 checks-eco: $(ECO_TILE) $(ECO_SOURCE)/patched
 	$(MAKE) -k checks BUILD=$(ECO_ROOT) FOURSTATE_RTL="$(addprefix $(ECO_SOURCE)/,$(FOURSTATE_RTL))"
 
-# hand-off views of the ECO, with a manifest of their own
+# hand-off views of the ECO, with a manifest of their own, which make handoff
+# also builds
+ECO_HANDOFF = 1
+
 .PHONY: handoff-eco
 handoff-eco: $(ECO_TILE)
-	$(MAKE) handoff handoff-compare BUILD=$(ECO_ROOT) HANDOFF_TOP_LEVEL=eco/xpc_top
+	$(MAKE) handoff handoff-compare BUILD=$(ECO_ROOT) HANDOFF_TOP_LEVEL=eco/xpc_top ECO_HANDOFF=0
+
+ifeq ($(ECO_HANDOFF),1)
+handoff: handoff-eco
+endif
 
 # drop maps of the ECO's sign-off runs
 .PHONY: ir-maps-eco
