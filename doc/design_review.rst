@@ -287,9 +287,10 @@ covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
      - minor
      - No change to the RTL, whose clear is aligned as the snapshot is. The
        specification gives the boundary of each count (Counter intervals).
-     - bench ``test=counter_clear_load``: every count of 17 intervals at full
-       load, each interval within one cycle at either end and the sum of
-       the intervals exactly
+     - bench ``test=counter_clear_split``: one increment of each kind in
+       every cycle from three before to three after the acting edge, each
+       count checked exactly against the table at writes of 0x18 and 0x08;
+       ``test=counter_clear_load``: the sums over 17 intervals at full load
    * - C2
      - The draft did not say which cycle of each count decides its interval,
        and bundles and taken events of the same cycle before the command
@@ -297,13 +298,12 @@ covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
      - minor
      - A table of the boundary of each count relative to the edge at which
        the command acts.
-     - bench ``test=counter_clear_load``, as for C1
+     - bench ``test=counter_clear_split``, as for C1
    * - C3
      - At full load the first interval after a core reset gives SNAP_CYCLES
        one more than SNAP_EVALS / 64, and an interval started by a clear
        gives them equal, which the draft did not say.
      - minor
      - The specification states both.
-     - bench ``test=counter_clear_load`` checks the core cycles and
-       evaluations of intervals started by a clear exactly; the first
-       interval after a reset is not yet tested
+     - bench ``test=counter_clear_split`` (the first interval after a reset
+       and one started by a clear, at full load); ``test=counter_clear_load``

@@ -89,7 +89,7 @@
       "+test=host +verilator+rand+reset+1",
       "+test=bist",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=2 +then=counter_clear_split",
       "+test=resets +first=core +verilator+rand+reset+2 +verilator+seed+5",
       "+test=resets +first=both +verilator+rand+reset+2 +verilator+seed+9 +then=counter_clear_resets",
       "+test=workload",

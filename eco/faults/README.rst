@@ -84,6 +84,10 @@ BENCH PASS.
      - passes
      - passes
 
+The boundary test of the second random run
+(``+test=random +seed=2 +then=counter_clear_split``), added after this table
+was made, also fails on patch 1, in the taken, dropped and not-logged counts.
+
 Patch 4 also fails the runs of rearm and saturation before the chained test
 starts, because their own snapshots then clear the counts. The reset sweep
 catches none of the four, since each of them changes only what happens when
