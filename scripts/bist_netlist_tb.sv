@@ -5,6 +5,7 @@ module bist_netlist_tb;
     localparam real CORE_PERIOD = 0.888889;
     localparam real FABRIC_PERIOD = 2.5;
     localparam real RESET_LENGTH = 20.0;
+    localparam real SETTLE = 5.0;
     localparam real DRIVE_DELAY = 1.0;
     localparam real SAMPLE_LEAD = 0.1;
 
@@ -54,14 +55,20 @@ module bist_netlist_tb;
 
     int core_edges = 0;
 
-    // The core clock starts a quarter period late, so that no core edge
-    // meets the reset release at 20 ns.
+    // The clocks start 5 ns after the static pins are set, as on a tester,
+    // because at the slow corner a clock gate's enable still settles from them
+    // at the first core edge. The reset is released after its minimum length
+    // with the clocks running, and the core clock starts a quarter period
+    // late, so that no core edge meets the release.
     initial begin
-        #(CORE_PERIOD / 4);
+        #(SETTLE + CORE_PERIOD / 4);
         forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
     end
 
-    always #(FABRIC_PERIOD / 2) fabric_clk = ~fabric_clk;
+    initial begin
+        #(SETTLE);
+        forever #(FABRIC_PERIOD / 2) fabric_clk = ~fabric_clk;
+    end
 
     always @(posedge core_clk) core_edges++;
 
@@ -193,7 +200,7 @@ module bist_netlist_tb;
         int slots [$];
 
         // both resets at their minimum length
-        #(RESET_LENGTH);
+        #(SETTLE + RESET_LENGTH);
         core_rst_n = 1'b1;
         fabric_rst_n = 1'b1;
         repeat (16) @(posedge fabric_clk);
