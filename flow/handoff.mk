@@ -20,11 +20,13 @@ handoff_plain = cat
 # A copy runs again when its source changes. A view that another stage wrote
 # must come from the current content of its own inputs, so each STAMP:FILE
 # pair names a stage's stamp that must hold the current digest of the file.
+# The digest alone is compared, because a folder that reaches a stage through
+# a link, as the ECO's does, names the file by another path.
 # $(1) file in the hand-off folder, $(2) its source, $(3) the variable that
 # names the command that writes it, $(4) STAMP:FILE pairs
 define handoff_copy
 $(HANDOFF_WORK)/$(1).sha: FORCE
-	@$(foreach pair,$(4),grep -qxF "$$$$(sha256sum $(lastword $(subst :, ,$(pair))))" $(firstword $(subst :, ,$(pair))) || \
+	@$(foreach pair,$(4),grep -q "^$$$$(sha256sum < $(lastword $(subst :, ,$(pair))) | cut -c1-64)  " $(firstword $(subst :, ,$(pair))) || \
 		{ echo "$(1): $(firstword $(subst :, ,$(pair))) does not hold the current $(lastword $(subst :, ,$(pair))), so that stage must run again"; false; } && ) true
 	$$(call stamp,$(2),$$($(3)))
 
@@ -76,7 +78,7 @@ $(HANDOFF_WORK)/sdc/%.sdc: constraints/%.sdc
 
 define handoff_view
 $(HANDOFF_WORK)/xpc_top_$(1).lib.sha: FORCE $(HANDOFF_VIEW_SDC) $(HANDOFF)/xpc_top_$(1).spef
-	@$(foreach view,$(TILE_VIEWS),grep -qxF "$$$$(sha256sum $(view))" $(TOP_BUILD)/final/inputs.sha || \
+	@$(foreach view,$(TILE_VIEWS),grep -q "^$$$$(sha256sum < $(view) | cut -c1-64)  " $(TOP_BUILD)/final/inputs.sha || \
 		{ echo "xpc_top_$(1).lib: the top's final database was built on another $(view)"; false; } && ) true
 	$$(call stamp,flow/handoff.tcl $(TOP_TIMING) $(TOP_BUILD)/final/xpc_top.odb $(HANDOFF_VIEW_SDC) $(HANDOFF)/xpc_top_$(1).spef,handoff views $(1) $$(PNR_VERSION) threads $$(PNR_THREADS))
 
