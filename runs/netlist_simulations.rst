@@ -340,3 +340,60 @@ Not run or not checked
   no window. How it times them was not examined.
 - The scan run checks chain lengths, bit integrity and capture pulse counts,
   not the captured data.
+
+Release 1.1 netlists and the BIST run started after the static pins
+-------------------------------------------------------------------
+
+The same four runs were made on the final netlists of the release 1.1 ECO
+(build/eco, whose tile is the release's), ``make ... BUILD=build/eco``, with
+the checks of commit 11b03aa. The top's netlist has the digest 7ffb7400106e
+and its final DEF 512bda39cf7e, the same as in the make signoff run of
+runs/release_1_1.rst.
+
+The first BIST run with delays at the slow corner failed on three timing
+checks outside the waived instances: the setup checks of the enables of three
+clock group wrappers' gates at the first core edge, 0.74 ns after the start,
+short by 12.7 ps, while the enables still settled from the static pins. That
+is the start-up case that the scan run had met before. The BIST testbench now
+starts its clocks 5 ns after the static pins, as a tester does, and releases
+the resets after their minimum length with the clocks running (9744d51).
+Both BIST runs were then made again, on release 1.0 and on release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlists
+     - run
+     - result
+     - waived at synchronizer first stages
+   * - release 1.1
+     - scan, slow
+     - PASS, 32 chains of 1,138 to 1,144 flops, every bit intact, no timing-check violation
+     - none
+   * - release 1.1
+     - scan, fast
+     - PASS, as at the slow corner
+     - none
+   * - release 1.1
+     - BIST, slow
+     - PASS, March C- in 20,475 core cycles, clear 2,048 cycles later
+     - 10 (``u_ahb.u_acknowledge_sync.stage1`` setup 8, ``u_host.u_request_sync.stage1`` setup 2)
+   * - release 1.1
+     - BIST, fast
+     - PASS, March C- in 20,481 core cycles, clear 2,034 cycles later
+     - 68 (``u_ahb.u_acknowledge_sync.stage1`` setup 27 and hold 13, ``u_host.u_request_sync.stage1`` setup 27 and hold 1)
+   * - release 1.0, again
+     - BIST, slow
+     - PASS, March C- in 20,475 core cycles, clear 2,048 cycles later
+     - none
+   * - release 1.0, again
+     - BIST, fast
+     - PASS, March C- in 20,477 core cycles, clear 2,037 cycles later
+     - 55, as before
+
+The reason of every waiver is the same: the first stage of a two-stage
+synchronizer samples an asynchronous or other-clock input at any phase,
+static timing cuts that crossing, and the second stage resolves it. The
+waivers are listed in waivers.rpt beside each run's violations.rpt. The
+scan runs of release 1.0 were not made again with the later testbenches,
+whose change touches BIST alone.

@@ -35,3 +35,21 @@ xpc_top,setup_slack_ns,0.037243
 xpc_top,synth_cells,19156
 xpc_top,timed_endpoints,77482
 xpc_top,wire_length_um,612499
+xpc_top_eco,bench_cycles,4119
+xpc_top_eco,bench_evals_per_cycle,64
+xpc_top_eco,bench_events_per_cycle,2
+xpc_top_eco,bench_shift_end_ns,8384.02
+xpc_top_eco,bench_shift_filled_ns,4049.85
+xpc_top_eco,cell_area_um2,5024.01
+xpc_top_eco,core_area_um2,72004.4
+xpc_top_eco,die_area_um2,72466.2
+xpc_top_eco,excepted_endpoints,7424
+xpc_top_eco,exceptions,19
+xpc_top_eco,hold_slack_ns,0.003908
+xpc_top_eco,max_delays_ns,6.22557
+xpc_top_eco,period_ns,0.888889
+xpc_top_eco,power_mw,93.3057
+xpc_top_eco,setup_slack_ns,0.037157
+xpc_top_eco,synth_cells,19252
+xpc_top_eco,timed_endpoints,77549
+xpc_top_eco,wire_length_um,624020

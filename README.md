@@ -7,9 +7,49 @@ cluster: every core cycle it takes one decoded instruction bundle, evaluates
 2048x39 SRAMs the emulated cycle in which each net slot first became unknown,
 and logs unknowns that reach check points in a 256x64 SRAM. A host reads the
 records over AHB-Lite. Scan uses four staggered shift clocks, and March C-
-BIST covers all five SRAMs.
+BIST covers all five SRAMs. Release 1.1 adds a host command that clears the
+statistics counters, made as an ECO on the routed top of release 1.0.
 
 ![floorplan of the top](runs/xpc_top_floorplan.png)
+
+## Release 1.1
+
+Release 1.1 is the commit that adds runs/release_1_1.rst; its design, flow and ECO are those of 84c0947. It adds the counter clear, CONTROL[4]
+(doc/interface.rst, Counter intervals), which ends one measuring interval of
+the five statistics counts and starts the next without a core reset. It is
+an ECO on the routed top of release 1.0 (runs/xpc_top_eco.rst,
+runs/xpc_top_eco.png). Release 1.0's RTL, constraints and scripts are
+unchanged, and make rebuilds its database with the release run's final DEF
+digest. The change to the RTL and the testbench is eco/counter_clear.patch,
+which make applies to a copy. The ECO synthesizes the changed RTL, takes the
+fan-in cones of the 163 changed and 9 new registers into the released
+database, places the new cells with every released cell locked, puts the new
+registers on the nearest clock leaf and into the scan chains, and routes the
+changed nets again. The tile is not touched. The design review of the change
+added C1 to C3 to doc/design_review.rst.
+
+From a clean clone of 84c0947, `make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.0 with its DEF digests, built the ECO and judged all three configurations (runs/release_1_1.rst). Every step passed but the ECO's hand-off, whose stamp check was fixed in a88c169 and then passed on the same build. The bench with the boundary test of the counter clear (e1b2d74) was judged by the ECO's function checks on their own.
+
+| configuration | verdict | run |
+|---|---|---|
+| xpc_tile | SIGNOFF PASS | make signoff from 84c0947 |
+| xpc_top (release 1.0, rebuilt) | SIGNOFF PASS | make signoff from 84c0947 |
+| xpc_top_eco (release 1.1) | SIGNOFF PASS (setup +37.2 ps, hold +3.9 ps, 93.31 mW, drop 0.942% functional and 1.056% shift) | make signoff from 84c0947 |
+| own checks on release 1.0 and on the ECO | every step passed; netlist runs with delays in runs/netlist_simulations.rst | make signoff from 84c0947 |
+
+The ECO's own sign-off configuration, signoff/xpc_top_eco.toml, includes the
+same locked limits and a [frozen] table on the released routed database,
+which the ECO's plan writes (eco/frozen.toml): pins, pin order, outline,
+placement and clock tree are kept, except the cells that the plan removes and
+the new registers in the clock tree. Its goals on the frozen figures were set
+from the plan before the run.
+
+| frozen figure | goal | release 1.1 |
+|---|---|---|
+| cells added | at most 1,250 | 788 |
+| cells removed | at most 523 | 249 |
+| released cells moved or resized | 0 | 0 |
+| nets routed again | at most 2,500 | 2,102 |
 
 ## Release 1.0
 
@@ -91,10 +131,14 @@ Open and known weaknesses:
   limit.
 - The locked limits name `fabric_clk` and the host pins' budgets in capture
   mode, where no fabric register is clocked, so they time nothing there.
-- BIST with the fast corner's delays ran on the netlists of the e497455 layout,
-  not on the release netlists, and waives 55 timing-check violations at the
-  first stages of two synchronizers, whose metastability it does not model
-  (runs/netlist_simulations.rst).
+- The netlist runs with delays waive timing-check violations at the first
+  stages of two synchronizers (55 and 68 in BIST at FF for releases 1.0 and
+  1.1), whose metastability they do not model, and do not check that every
+  instance is timed (runs/netlist_simulations.rst).
+- Release 1.1: the ECO's mutant check keeps one survivor (the top chunk's
+  carry flag of the 26-bit bundle counter), the bench takes 42 to 46 s on a
+  loaded machine against the 40 s aim, and the ECO's hand-off passed only
+  after the fix of a88c169, outside the make signoff run.
 
 RTL freeze: the RTL was frozen at commit 4231d03, with the die outline of
 380.70 x 190.35 um (72,466 um^2) at 52% tile utilization. The global route
