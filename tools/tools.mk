@@ -29,7 +29,7 @@ synth_command = $(SYNTH) tools/synth.tcl top $(call synth_top,$(1)) out $(BUILD)
 
 define synth_stage
 $(BUILD)/$(1)/synth/inputs.sha: FORCE $$($(1)_BOX_LIBS)
-	$$(call stamp,$$($(1)_RTL) $$(wildcard constraints/$(call synth_top,$(1)).*.sdc) /opt/signoff/sdc.tcl tools/synth.tcl $$(SYNTH_LIBS) $$(SYNTH_LEFS) $$(call macro_libs,$(1)) $$(call macro_lefs,$(1)) $$($(1)_BOX_LIBS),$$(call synth_command,$(1)) $$(SYNTH_VERSION))
+	$$(call stamp,$$($(1)_RTL) $$(wildcard $(dir $($(1)_SDC))$(call synth_top,$(1)).*.sdc) /opt/signoff/sdc.tcl tools/synth.tcl $$(SYNTH_LIBS) $$(SYNTH_LEFS) $$(call macro_libs,$(1)) $$(call macro_lefs,$(1)) $$($(1)_BOX_LIBS),$$(call synth_command,$(1)) $$(SYNTH_VERSION))
 
 $(BUILD)/$(1)/synth/$(call synth_top,$(1)).v: $(BUILD)/$(1)/synth/inputs.sha $$($(1)_BOX_LIBS)
 	rm -rf $$(@D)/stages
