@@ -53,6 +53,7 @@ endif
 all: synth equivalence $(FLOW_TARGETS)
 include scripts/checks.mk
 include eco/eco.mk
+include flow/fast.mk
 
 # sign-off
 # Every level is built to GDS and judged by the sign-off command, each in

@@ -114,10 +114,10 @@ $(eval $(call flow_stage,xpc_top,final,flow/finish.tcl,$(TOP_TIMING),$(TOP_BUILD
 $(TOP_BUILD)/final/gds.sha: FORCE $(TOP_BUILD)/final/xpc_top.odb $(TILE_BUILD)/final/xpc_tile.gds $(TILE_VIEWS)
 	$(call stamp,flow/gds.py $(TOP_BUILD)/final/xpc_top.def $(TILE_BUILD)/final/xpc_tile.gds $(TILE_BUILD)/views/xpc_tile.lef,gds)
 
-# $(1) folder of the final database
+# $(1) folder of the final database, $(2) the tile's folder if not the release's
 top_gds = klayout -zz -rd def_file=$(1)/xpc_top.def -rd gds_file=$(1)/xpc_top.gds \
-	-rd block_gds=$(TILE_BUILD)/final/xpc_tile.gds -rd abstract_cells="fakeram7_2048x39 fakeram_256x64" \
-	-rd macro_lefs="$(TILE_BUILD)/views/xpc_tile.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef" \
+	-rd block_gds=$(or $(2),$(TILE_BUILD))/final/xpc_tile.gds -rd abstract_cells="fakeram7_2048x39 fakeram_256x64" \
+	-rd macro_lefs="$(or $(2),$(TILE_BUILD))/views/xpc_tile.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef" \
 	-r flow/gds.py > $(1)/gds.log 2>&1 || { tail -n 20 $(1)/gds.log; false; }
 
 $(TOP_BUILD)/final/xpc_top.gds: $(TOP_BUILD)/final/gds.sha

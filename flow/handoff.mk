@@ -6,12 +6,14 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_LEVELS = xpc_tile xpc_top
 HANDOFF_CORNERS = slow typical fast
-# the level whose settings the top's sessions load
+# the level whose settings the top's sessions load, and the folder of its
+# constraints
 HANDOFF_TOP_LEVEL = xpc_top
+HANDOFF_CONSTRAINTS = constraints
 
 # The constraints keep their source line for the sign-off command's port
 # budget helper, which is installed with that command and not handed over.
-handoff_sdc = $(notdir $(wildcard constraints/$(1).*.sdc))
+handoff_sdc = $(notdir $(wildcard $(HANDOFF_CONSTRAINTS)/$(1).*.sdc))
 handoff_files = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) $(call handoff_sdc,$(1))
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))))
 
@@ -35,7 +37,7 @@ $(HANDOFF)/$(1): $(HANDOFF_WORK)/$(1).sha
 endef
 
 # tile, whose views stage writes the abstract and the timing views
-TILE_VIEW_INPUTS = $(TILE_BUILD)/final/xpc_tile.odb $(wildcard constraints/xpc_tile.*.sdc)
+TILE_VIEW_INPUTS = $(TILE_BUILD)/final/xpc_tile.odb $(wildcard $(HANDOFF_CONSTRAINTS)/xpc_tile.*.sdc)
 $(eval $(call handoff_copy,xpc_tile.gds,$(TILE_BUILD)/final/xpc_tile.gds,handoff_plain,$(TILE_BUILD)/final/gds.sha:$(TILE_BUILD)/final/xpc_tile.def))
 $(eval $(call handoff_copy,xpc_tile.lef,$(TILE_BUILD)/views/xpc_tile.lef,handoff_plain,$(addprefix $(TILE_BUILD)/views/slow.sha:,$(TILE_VIEW_INPUTS))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,xpc_tile_$(corner).lib,$(TILE_BUILD)/views/xpc_tile_$(corner).lib,handoff_plain,$(addprefix $(TILE_BUILD)/views/$(corner).sha:,$(TILE_VIEW_INPUTS)))))
@@ -45,7 +47,7 @@ $(eval $(call handoff_copy,xpc_top.gds,$(TOP_BUILD)/final/xpc_top.gds,handoff_pl
 
 # netlists and constraints of both levels
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy,$(level).v,$(BUILD)/$(level)/final/$(level).v,handoff_plain)))
-$(foreach level,$(HANDOFF_LEVELS),$(foreach file,$(call handoff_sdc,$(level)),$(eval $(call handoff_copy,$(file),constraints/$(file),handoff_plain))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach file,$(call handoff_sdc,$(level)),$(eval $(call handoff_copy,$(file),$(HANDOFF_CONSTRAINTS)/$(file),handoff_plain))))
 
 # parasitics
 # A final stage run on a dirty route writes no SPEF, so a corner without one
@@ -71,9 +73,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(if $(fil
 # from constraints without the driving cell
 # The top's final database must have been built on the tile's views that
 # these sessions read.
-HANDOFF_VIEW_SDC = $(patsubst constraints/%,$(HANDOFF_WORK)/sdc/%,$(wildcard constraints/xpc_top.*.sdc))
+HANDOFF_VIEW_SDC = $(patsubst $(HANDOFF_CONSTRAINTS)/%,$(HANDOFF_WORK)/sdc/%,$(wildcard $(HANDOFF_CONSTRAINTS)/xpc_top.*.sdc))
 
-$(HANDOFF_WORK)/sdc/%.sdc: constraints/%.sdc
+$(HANDOFF_WORK)/sdc/%.sdc: $(HANDOFF_CONSTRAINTS)/%.sdc
 	mkdir -p $(@D) && sed -e '/set_driving_cell/d' $< > $@
 
 define handoff_view

@@ -394,7 +394,7 @@ if {$level eq "xpc_tile"} {
     set quarters {}
 } else {
     set chains 32
-    set quarters [split [string trim [read [open build/xpc_tile/place/chains.txt]]] \n]
+    set quarters [split [string trim [read [open [file dirname $build]/xpc_tile/place/chains.txt]]] \n]
 }
 for {set chain 0} {$chain < $chains} {incr chain} {
     if {$level eq "xpc_tile"} {

@@ -1,0 +1,1 @@
+../xpc_tile.capture.sdc

@@ -1,0 +1,1 @@
+../xpc_top.capture.sdc

@@ -1,0 +1,7 @@
+# The 1.25 GHz grade keeps the release's settings, with its own netlist and
+# constraints, in the grade's build folder.
+source flow/settings/xpc_tile.tcl
+set level xpc_tile
+
+set netlist build/fast/xpc_tile/synth/xpc_tile.v
+set sdc constraints/fast/xpc_tile.func.sdc

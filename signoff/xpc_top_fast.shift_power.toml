@@ -1,0 +1,38 @@
+include = "signoff/xpc_top_fast.limits.toml"
+name = "xpc_top_fast-shift"
+design = "designs/xpc_top_fast.json"
+patience = 4
+
+[files]
+def = "build/fast/xpc_top/final/xpc_top.def"
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fast/xpc_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# each tile counts with the power of the tile's own shift run
+[[macro]]
+name = "xpc_tile"
+lef = "build/fast/xpc_tile/views/xpc_tile.lef"
+gds = "build/fast/xpc_tile/final/xpc_tile.gds"
+lib = { slow = "build/fast/xpc_tile/views/xpc_tile_slow.lib", typical = "build/fast/xpc_tile/views/xpc_tile_typical.lib", fast = "build/fast/xpc_tile/views/xpc_tile_fast.lib" }
+report = "build/signoff/xpc_tile_fast-shift/report.json"
+
+# Power is taken over the shift run once every chain holds random fill. The
+# core clock runs at the shift period there too, because the power check
+# takes the clock period of the whole run.
+# Here the power check took the tile's power from its Liberty view alone, so
+# each tile counts with the 6.3145 mW that the tile's own shift run measured
+# (signoff/xpc_tile_fast.shift_power.toml).
+[power]
+mode = "shift"
+macro_mw.xpc_tile = 6.3145
+workload = "test=shift +period_ns=3.33334"
+from_ns = "shift_filled_ns"
+to_ns = "shift_end_ns"
