@@ -495,3 +495,187 @@ Budgets
      - at most 12 um wide
    * - scan chains
      - 32, balanced within 5%
+
+The 1.25 GHz grade
+------------------
+
+Release 1.2 is a faster grade of release 1.1: the same function, outline,
+pins, floorplan, power grid and layers, closed with ``core_clk`` at 800 ps
+(1.25 GHz) at SS, 0.63 V, 100 C, in the functional, capture and BIST modes.
+Hold is closed at SS and FF in every mode. The fabric clock, the shift clocks
+and their budgets stay as released, as do the uncertainties (27 ps setup,
+8 ps hold) and the 5% OCV. The grade is built afresh from release 1.1's RTL
+(release 1.0's sources with the counter-clear patch), from synthesis at the
+new period to GDS, first the tile and then the top with eight copies of the
+grade's tile. Release 1.0 and the ECO of release 1.1 keep their sources,
+constraints, scripts and final databases.
+
+Period budget
+~~~~~~~~~~~~~
+
+The instruction inputs keep their 400 ps outside the block and the X-alarm
+outputs their 445 ps, so the block keeps 400 ps behind each input and 355 ps
+ahead of each output. The tile keeps the absolute budgets of release 1.1 at
+its pins: the top takes 400 ps ahead of each tile input (a port or
+distribution register's clock-to-output and up to 140 um of M7) and 444.4 ps
+behind each tile output (its wire and the capturing register's setup), which
+leaves the tile 400 ps behind each input and 355.6 ps ahead of each output.
+
+Every path of release 1.1 loses the same 88.9 ps at the new period, since the
+layout and the port budgets stay. The table reads release 1.1's final
+netlists and parasitics at SS against the grade's functional constraints, in
+the flat timing check (``make flat-timing-session-func-slow BUILD=build/eco
+FLAT_SDC=constraints/fast/xpc_top.%.sdc``). That run reports a worst setup
+slack of -70.3 ps with 3,627 endpoints failing, and hold and the capture and
+BIST modes as in release 1.1. Slack at 888.9 ps is the slack at 800 ps plus
+88.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack at 800 ps
+     - failing endpoints
+     - need and means
+   * - tile R stage: select register to operand register (192:1 read)
+     - -70.3 ps
+     - 496
+     - 80 ps. A select bit drives 11 to 15 loads through RVT decode cells
+       (80 to 127 ps each). Synthesis at 800 ps and LVT or SLVT on the decode
+       and mux tree.
+   * - tile E stage to event queue (queue slot clock-gate enables, queue
+       fill count)
+     - -64.6 ps
+     - 2,136
+     - 75 ps. A prefix count of the lanes' events into the slot enables,
+       mostly RVT and LVT, and a 70-ps clock-gate setup at a 50-ps slew.
+       Synthesis at 800 ps, SLVT on the count, sizing of the enable drivers.
+   * - tile E stage: operands to event source lane
+     - -60.4 ps
+     - 200
+     - 70 ps, RVT throughout. Synthesis at 800 ps and LVT or SLVT.
+   * - tile broadcast and step decode into the R stage
+     - -51.7 ps
+     - 56
+     - 62 ps, as the R stage
+   * - tile entry write (result to entry, under the entry gate)
+     - -19.1 ps
+     - 544
+     - 30 ps, by sizing and LVT
+   * - instruction input to port register
+     - -54.2 ps
+     - 158
+     - 65 ps. The worst port carries four delay cells of hold padding
+       (148 ps at SS) and a BUFx2 that drives 140 um of M7 to spine B with a
+       243-ps slew at D, whose setup time is then 70 ps. See below.
+   * - top counters (event counter to snapshot)
+     - -52.2 ps
+     - 10
+     - 62 ps. A ripple chain of 13 OR cells. Synthesis at 800 ps builds
+       a shorter carry.
+   * - BIST address step, bank read to compare, host registers
+     - -24.5, -13.4, -7.5 ps
+     - 3
+     - 35 ps at most. The bank compare has 460 ps of RVT logic behind the
+       SRAM's 240 ps (typical-only model, 10% derate), and takes LVT.
+   * - top port register to tile input pin
+     - +0.6 ps
+     - 0
+     - 10 ps of margin. The register's clock-to-output and the held M7
+       wire, as released.
+   * - tile output to top register, broadcast spine and distribution
+       registers, X-alarm outputs, timestamp read-then-write, log
+     - +10 ps or more (X-alarm +48 ps, timestamp write +10 ps, log +33 ps)
+     - 0
+     - none beyond keeping the released structure
+
+The first synthesis of the grade meets its layout estimate in both levels:
+the tile at +1.6 ps with 15,344 cells (87.2% RVT, 11.2% LVT, 1.6% SLVT) and
+the top at +4.4 ps with 19,254 cells (91.5%, 8.0%, 0.5%), against +1.1 and
++4.0 ps for release 1.1 at 888.9 ps. The layout then has to recover what
+the wires, the clock tree and the hold padding take, which cost release 1.1
+about 32 ps of the tile's final slack and left the top's instruction inputs
+as its worst paths.
+
+Instruction inputs
+~~~~~~~~~~~~~~~~~~
+
+An instruction input must arrive after the hold edge at FF in the shift
+mode and before the setup edge at SS in the functional mode. The sign-off
+timer checks the port register's D pin in shift, where the tester drives the
+pin on ``scan_clk0``, and release 1.1's worst hold slack (+3.9 ps at FF) is a
+row-3 port whose register clock arrives 41 ps after the mean of the top's
+registers. With the input delay counted from that mean, a port needs as much
+data delay at FF as its register's clock is late, plus 8 ps of uncertainty,
+and it loses at SS as much as its clock is early. For the grade the port
+registers' clock arrival is held within 30 ps of the mean, the limit of the
+specification, and the tree stops using useful skew at the port registers,
+so that no port needs more than about 40 ps of padding at FF (about 80 ps at
+SS). The setup window at SS is then 800 - 400 - 27 ps, less the register's
+setup and clock offset, or about 300 ps for the buffer, the padding and the
+wire. The row-3 and row-4 input buffers drive 140 um of M7 and stay a
+buffer, not a delay cell, sized so that the slew at D stays under 100 ps;
+their padding is placed in the strip ahead of the buffer.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis chooses each cell's threshold voltage from RVT, LVT and SLVT by
+timing and leakage, as for the release. The layout stages may resize and
+swap threshold voltage on setup paths only, and the last ECO swaps a cell on
+a failing path to a faster flavour only where the swap leaves 5 ps of hold
+slack. Hold padding uses RVT delay cells and buffers alone. Scan flops,
+clock gates and clock tree cells keep their released choice. The share of
+SLVT cells is expected under 10% in each level, against the 28% limit, which
+the cell check (``make check-cells-tile``, ``check-cells-top``) measures on
+the final DEFs.
+
+At the typical corner, where power and drop are analysed, an SLVT inverter
+leaks about 10 nW against 1 nW for LVT and 0.1 nW for RVT (INVx2 of the
+kit's TT libraries). Even with 28% of a tile's 19,300 cells in SLVT, the tile
+leaks about 0.1 mW more, against its 5.0 mW functional power. Leakage is
+therefore small in both workloads, and the drop follows the dynamic power.
+
+IR drop
+~~~~~~~
+
+The functional workload runs at 1.25 GHz, so its dynamic power rises by
+800/888.9, about 11%, while the SRAMs keep the 4 mW and 1.5 mW that the
+specification fixes and the shift workload keeps its 300 MHz. From release
+1.1's figures the grade's drops are estimated as follows, each within the
+1.2% share of its level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and workload
+     - release 1.1 (VDD / VSS)
+     - grade estimate
+   * - tile, functional
+     - 0.264%
+     - 0.30%
+   * - tile, shift
+     - 0.114%
+     - 0.12%
+   * - top, functional
+     - 0.818% / 0.942%
+     - 0.89% / 1.03%
+   * - top, shift
+     - 0.971% / 1.056%
+     - 0.98% / 1.07%
+
+The top's functional estimate scales the tiles' and the top's own power
+(75.8 mW of the 93.3 mW) by 1.11 and keeps the SRAMs' 17.5 mW, which gives
+102 mW, and takes the drop as rising with the total. The top's shift drop
+leaves 0.13% of margin on VSS, which SLVT leakage at the top cannot take up
+at the expected shares.
+
+Hold at FF
+~~~~~~~~~~
+
+Faster cells shorten the short paths as well. Only setup-critical paths take
+LVT or SLVT, and the hold repair after the clock tree and on the global
+routes pads what remains, to the released margins (tile 15 and 10 ps, top
+10 and 5 ps). Hold buffers took 4.99% of the cell area in release 1.0,
+against the 8% limit. The shift-mode hold at group boundaries keeps its
+833-ps margin, since the shift clocks are unchanged.
