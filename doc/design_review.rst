@@ -19,6 +19,14 @@ at full load, a clear alone, a clear meeting each reset, a timestamp clear,
 a log reset and BIST, and a clear at a counter wrap. It added C1 to C3, all
 of the specification's wording, and found that in every case worked each
 increment falls into exactly one interval.
+The plan of the 1.25 GHz grade (doc/spec.rst, The 1.25 GHz grade) was
+reviewed before its layout from the requirements, the specification and the
+plan alone, with concrete paths of release 1.1's sign-off and flat timing at
+800 ps, the kit's libraries and the drop figures worked through it. It added
+G1 to G6. The cases that held were the R and E stages of the tile (LVT gives
+about 141 ps against the 80 ps needed), the counters, both workloads' drops
+with 28% SLVT, the tile's outputs (+74 ps), the hold buffer share (4.98%),
+the host crossing bounds, the capture controller and the X-alarm outputs.
 The table keeps each case, its severity, the fix, and the test or run that
 covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
 
@@ -307,3 +315,63 @@ covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
      - The specification states both.
      - bench ``test=counter_clear_split`` (the first interval after a reset
        and one started by a clear, at full load); ``test=counter_clear_load``
+   * - G1
+     - With 400 ps outside the tile's reset pin, the tile's own timing of
+       release 1.1 fails at 800 ps on 192 endpoints, the worst the reset pin
+       to an entry gate's enable at -53.6 ps, since the entry gates see their
+       clock 94 ps ahead of the reference register. The plan's table came from
+       flat timing, in which the top's real arrival (about 315 ps) replaces
+       the budget, and listed none of these.
+     - serious
+     - The reset pin has its own budget, 340 ps for the top and 460 ps for
+       the tile, and the table gives the tile's own timing at its pins.
+     - tile sign-off of the grade, slack in func and capture at SS; flat
+       timing of the grade (``make checks-fast``)
+   * - G2
+     - The top's port registers reach the tiles' valid and step pins at
+       -2.9 ps in the top's own timing at 800 ps, where the plan listed
+       +0.6 ps from flat timing and no means. The path holds two HB1xp67
+       delay cells that the electrical repair used as buffers (69 ps each,
+       where a BUFx2 takes about 31 ps).
+     - serious
+     - The row is in the table with its need. The grade's setup repairs
+       resize those cells, and the run record lists the delay cells left
+       outside hold padding.
+     - top sign-off of the grade, slack in func and capture at SS
+   * - G3
+     - The grade's settings kept the release's BUFx2 on the row-3 and row-4
+       ports, whose 261-ps slew at the register sets a 75-ps setup time, so
+       the worst port stays at -51.8 ps.
+     - serious
+     - The grade's top settings give those ports a BUFx4.
+     - top sign-off of the grade, instruction inputs at SS setup and at FF
+       and SS hold in shift
+   * - G4
+     - The plan read release 1.1's worst hold port as 41 ps late, where its
+       clock is 5.5 ps after the mean and most of the 41 ps is the 5% derate
+       on a 295-ps latency, and it gave the setup window as about 300 ps, where
+       the derate leaves about 269 ps for a port 30 ps early. Hold in shift is
+       as tight at SS as at FF, which the plan did not check.
+     - minor
+     - The plan states the window with its derate terms and both corners,
+       and drops the change of the tree's skew rule, which would not move
+       that port.
+     - top sign-off of the grade, hold in shift at SS and FF
+   * - G5
+     - Paths through the SRAMs rest on the typical-only model, and the plan
+       gave their figures as if signed off. A macro that slowed as the kit's
+       cells do from TT to SS would take 65 to 80 ps, more than any of their
+       slacks at 800 ps (+16.2, +21.4 and -8.0 ps).
+     - minor
+     - Every SRAM path figure is marked as an estimate, and the SRAM data
+       paths are aimed at 80 ps of slack where the logic allows.
+     - top sign-off of the grade in func and BIST at SS, SRAM paths listed
+       in the run record
+   * - G6
+     - The plan's drop estimate split the top's power as 75.8 mW that scales
+       and 17.5 mW that does not. The run's inputs are 40.19 mW of tiles,
+       19.78 mW of the top's own cells and 33.34 mW of SRAMs, whose 15.8 mW
+       of clock power also scales.
+     - minor
+     - The plan gives the run's split. The 102-mW total and the drops stand.
+     - top sign-off of the grade, power and ir in both workloads

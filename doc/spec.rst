@@ -520,9 +520,18 @@ its pins: the top takes 400 ps ahead of each tile input (a port or
 distribution register's clock-to-output and up to 140 um of M7) and 444.4 ps
 behind each tile output (its wire and the capturing register's setup), which
 leaves the tile 400 ps behind each input and 355.6 ps ahead of each output.
+The reset pin is the exception. It feeds every entry gate of the tile through
+the tile's reset tree, and the entry gates see their clock about 94 ps ahead
+of the tile's other registers, so with 400 ps outside it fails by 54 ps in
+the tile's own timing of release 1.1's layout. The top's reset register
+reaches the pin in about 315 ps, so the top keeps 340 ps ahead of it and the
+tile 460 ps.
 
 Every path of release 1.1 loses the same 88.9 ps at the new period, since the
-layout and the port budgets stay. The table reads release 1.1's final
+layout and the port budgets stay. The flat figures below time the tiles'
+inputs by what the top delivers, not by the tile's budgets, so the tile's own
+timing at its pins is given beside them from its sign-off of release 1.1
+less 88.9 ps. The table reads release 1.1's final
 netlists and parasitics at SS against the grade's functional constraints, in
 the flat timing check (``make flat-timing-session-func-slow BUILD=build/eco
 FLAT_SDC=constraints/fast/xpc_top.%.sdc``). That run reports a worst setup
@@ -577,17 +586,32 @@ BIST modes as in release 1.1. Slack at 888.9 ps is the slack at 800 ps plus
      - -24.5, -13.4, -7.5 ps
      - 3
      - 35 ps at most. The bank compare has 460 ps of RVT logic behind the
-       SRAM's 240 ps (typical-only model, 10% derate), and takes LVT.
-   * - top port register to tile input pin
-     - +0.6 ps
-     - 0
-     - 10 ps of margin. The register's clock-to-output and the held M7
-       wire, as released.
+       SRAM's 240 ps, and takes LVT.
+   * - tile input pins in the tile's own timing: reset pin to the entry
+       gates and entries, step pin to the cycle counter
+     - -53.6 ps (tile sign-off less 88.9 ps)
+     - 192
+     - The reset pin's own budget above, and 10 ps more from the reset
+       tree. The step pin needs 18 ps from the tile's step decode.
+   * - top port register to tile input pin (valid and step)
+     - +0.6 ps flat, -2.9 ps in the top's own timing
+     - 2
+     - 15 ps. The valid and step nets reach all eight tiles, and the
+       release's repair buffered them with two HB1xp67 delay cells of about
+       69 ps each, where a BUFx2 takes about 31 ps. The setup repair of the
+       grade resizes them.
    * - tile output to top register, broadcast spine and distribution
        registers, X-alarm outputs, timestamp read-then-write, log
      - +10 ps or more (X-alarm +48 ps, timestamp write +10 ps, log +33 ps)
      - 0
      - none beyond keeping the released structure
+
+Every figure of a path that starts or ends at an SRAM is an estimate. The
+kit's SRAM models have a typical view alone (a 218-ps read at 0.70 V and
+25 C), which the constraints derate by 10% at every corner, while the kit's
+cells slow by 1.34 to 1.48 times from TT to SS. The grade aims the SRAM read
+and write data paths at 80 ps of slack, the difference that such a slow-down
+of the macro would take, wherever the logic around them allows.
 
 The first synthesis of the grade meets its layout estimate in both levels:
 the tile at +1.6 ps with 15,344 cells (87.2% RVT, 11.2% LVT, 1.6% SLVT) and
@@ -600,22 +624,29 @@ as its worst paths.
 Instruction inputs
 ~~~~~~~~~~~~~~~~~~
 
-An instruction input must arrive after the hold edge at FF in the shift
-mode and before the setup edge at SS in the functional mode. The sign-off
-timer checks the port register's D pin in shift, where the tester drives the
-pin on ``scan_clk0``, and release 1.1's worst hold slack (+3.9 ps at FF) is a
-row-3 port whose register clock arrives 41 ps after the mean of the top's
-registers. With the input delay counted from that mean, a port needs as much
-data delay at FF as its register's clock is late, plus 8 ps of uncertainty,
-and it loses at SS as much as its clock is early. For the grade the port
-registers' clock arrival is held within 30 ps of the mean, the limit of the
-specification, and the tree stops using useful skew at the port registers,
-so that no port needs more than about 40 ps of padding at FF (about 80 ps at
-SS). The setup window at SS is then 800 - 400 - 27 ps, less the register's
-setup and clock offset, or about 300 ps for the buffer, the padding and the
-wire. The row-3 and row-4 input buffers drive 140 um of M7 and stay a
-buffer, not a delay cell, sized so that the slew at D stays under 100 ps;
-their padding is placed in the strip ahead of the buffer.
+An instruction input must arrive after the hold edge in the shift mode, where
+the tester drives the pin on ``scan_clk0``, and before the setup edge in the
+functional mode. Both are counted from the mean clock arrival of the top's
+registers. In shift the clock reaches the port registers after about 295 ps
+at FF and 523 ps at SS, and the 5% derate on that latency alone asks about
+30 ps at FF of data delay, on top of the register's skew *s* against the mean
+and the 8 ps of uncertainty. A port therefore needs a data delay of about
+0.1 L + 1.05 *s* + 8 ps plus the hold time, with L the latency, and hold is
+as tight at SS as at FF (release 1.1's worst, ``instr_data[1385]``, has
++3.9 ps at FF and +7.9 ps at SS, its clock 5.5 ps after the mean). In the
+functional mode at SS the derate on the 357-ps latency costs 36 ps, so a port
+whose clock is 30 ps early keeps about 309 ps, less its setup time, for its
+buffer, padding and wire.
+
+Release 1.1's worst setup port (``instr_data[2531]``, -54.2 ps flat at
+800 ps) has its clock at the mean, yet carries 146 ps of padding at SS while
+sign-off finds its shift hold 82 ps clear at FF, and its BUFx2 drives 31 fF
+of M7 to spine B with a 261-ps slew at the register, which sets a 75-ps setup
+time. The grade gives the row-3 and row-4 ports a BUFx4, which has the
+footprint of the rows 1 and 2 delay cell and halves the slew, and the layout
+run reads which ports the flow pads beyond what sign-off needs, so that the
+padding can be limited by setup slack. The port registers keep the tree's
+released skew rule, within 30 ps of the mean by the specification.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -664,11 +695,13 @@ specification fixes and the shift workload keeps its 300 MHz. From release
      - 0.971% / 1.056%
      - 0.98% / 1.07%
 
-The top's functional estimate scales the tiles' and the top's own power
-(75.8 mW of the 93.3 mW) by 1.11 and keeps the SRAMs' 17.5 mW, which gives
-102 mW, and takes the drop as rising with the total. The top's shift drop
-leaves 0.13% of margin on VSS, which SLVT leakage at the top cannot take up
-at the expected shares.
+Release 1.1's functional run of the top takes 40.19 mW for the eight tiles,
+19.78 mW for the top's own cells and 33.34 mW for the SRAMs, of which 17.5 mW
+are the specification's fixed figures and 15.8 mW the macros' clock power.
+The estimate scales all but the fixed 17.5 mW by 1.11, which gives 102 mW,
+and takes the drop as rising with the total. The top's shift drop leaves
+0.13% of margin on VSS, which SLVT leakage at the top cannot take up at the
+expected shares.
 
 Hold at FF
 ~~~~~~~~~~
