@@ -44,7 +44,7 @@ FAST_TILE_SOURCES = flow/setup.tcl flow/settings/xpc_tile.tcl flow/settings/fast
 FAST_TILE_TIMING = flow/corners.tcl flow/settings/xpc_tile.tcl flow/settings/fast/xpc_tile.tcl $(FAST_TILE_SDC) \
 	$(wildcard constraints/xpc_tile.*.sdc) /opt/signoff/sdc.tcl
 
-$(eval $(call fast_stage,xpc_tile,floorplan,flow/tile/floorplan.tcl,$(FAST_TILE_SOURCES),$(FAST_TILE)/synth/xpc_tile.v))
+$(eval $(call fast_stage,xpc_tile,floorplan,flow/fast/tile_floorplan.tcl,$(FAST_TILE_SOURCES),$(FAST_TILE)/synth/xpc_tile.v))
 $(eval $(call fast_stage,xpc_tile,pins,flow/tile/pins.tcl,$(FAST_TILE_SOURCES),$(FAST_TILE)/floorplan/xpc_tile.odb))
 $(eval $(call fast_stage,xpc_tile,grid,flow/tile/grid.tcl,$(FAST_TILE_SOURCES),$(FAST_TILE)/pins/xpc_tile.odb))
 $(eval $(call fast_stage,xpc_tile,scan,flow/scan.tcl,$(FAST_TILE_SOURCES),$(FAST_TILE)/grid/xpc_tile.odb))

@@ -38,8 +38,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched on the placed database"
 
-# tile budgets: the top keeps 400 ps of the period ahead of each input and
-# 444.4 ps behind each output (constraints/fast/xpc_tile.common.sdc)
+# tile budgets: the top keeps 400 ps of the period ahead of each input, 340 ps
+# ahead of the reset pin and 444.4 ps behind each output
+# (constraints/fast/xpc_tile.common.sdc)
 [[timing.port]]
 name = "in_*"
 input_ns = [0.0, 0.400]
@@ -47,7 +48,7 @@ driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.340]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

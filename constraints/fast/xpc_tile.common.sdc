@@ -25,7 +25,11 @@ set outside [at_mean_arrival clk]
 # for its clock-to-output and the wire to an input pin, and 444.4 ps for the
 # wire from an output pin and its own setup, the same times as in release
 # 1.1. In shift the same times hold against the longer shift period.
-set_input_delay {*}$outside -max 400.0 [get_ports {rst_n in_*}]
+# The reset pin feeds every entry gate through the tile's reset tree, while
+# the top's reset register reaches the pin in about 315 ps, so the top keeps
+# 340 ps of it and the tile 460 ps.
+set_input_delay {*}$outside -max 400.0 [get_ports in_*]
+set_input_delay {*}$outside -max 340.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n in_*}]
 set_output_delay {*}$outside -max 444.4 [get_ports out_*]
 set_output_delay {*}$outside -min 0 [get_ports out_*]

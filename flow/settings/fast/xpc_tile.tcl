@@ -5,3 +5,7 @@ set level xpc_tile
 
 set netlist build/fast/xpc_tile/synth/xpc_tile.v
 set sdc constraints/fast/xpc_tile.func.sdc
+
+# floorplan
+# the released outline, in um
+set tile_die {126.414 42.930}
