@@ -23,7 +23,8 @@ The plan of the 1.25 GHz grade (doc/spec.rst, The 1.25 GHz grade) was
 reviewed before its layout from the requirements, the specification and the
 plan alone, with concrete paths of release 1.1's sign-off and flat timing at
 800 ps, the kit's libraries and the drop figures worked through it. It added
-G1 to G6. The cases that held were the R and E stages of the tile (LVT gives
+G1 to G6. A second review of the same plan, made apart from the first, found
+the same faults and added G7 to G11. The cases that held were the R and E stages of the tile (LVT gives
 about 141 ps against the 80 ps needed), the counters, both workloads' drops
 with 28% SLVT, the tile's outputs (+74 ps), the hold buffer share (4.98%),
 the host crossing bounds, the capture controller and the X-alarm outputs.
@@ -375,3 +376,47 @@ covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
      - minor
      - The plan gives the run's split. The 102-mW total and the drops stand.
      - top sign-off of the grade, power and ir in both workloads
+   * - G7
+     - The plan gave SLVT on the E stage's prefix count as the means, but 8
+       of the 21 cells of the worst path, the count among them, are SLVT
+       already, so that step gains nothing. SLVT on the remaining RVT and LVT
+       cells gives about 122 to 127 ps against the 75 ps needed.
+     - minor
+     - The plan names the remaining cells of the path.
+     - tile sign-off of the grade, slack in func and capture at SS
+   * - G8
+     - The plan quoted 4.99% of hold buffers, a figure of the whole block.
+       The top alone is at 7.37%, so about 540 more HB1xp67 at the top
+       would reach 8% if the share is read per level.
+     - minor
+     - The plan gives both readings. The grade's run record lists the hold
+       cell area of each level, and padding beyond what sign-off needs is
+       taken off at the instruction inputs, where most of the top's lies.
+     - ``make check-cells-tile``, ``check-cells-top`` on the grade
+   * - G9
+     - The plan said that the last ECO swaps cells on failing setup paths to
+       a faster threshold voltage, which the last ECO script never does. It
+       swaps only the drivers of held wires, for slew.
+     - minor
+     - The plan names the ECO stage on the extracted routes, whose setup
+       repair sizes cells and swaps their threshold voltage when setup is
+       missed.
+     - the grade's ECO stage log and its setup report
+   * - G10
+     - The floorplan script sizes the tile from its synthesized area, so the
+       grade's slightly larger netlist gives a tile 0.32 um wider, which
+       changes its abstract and the top's floorplan, and its die area
+       (5,441 um\ :sup:`2`) breaks the 5,427 um\ :sup:`2` goal.
+     - serious
+     - The grade's tile floorplan takes the released outline (126.414 x
+       42.930 um), at 52.1% utilization.
+     - ``make check-floorplan-fast`` and the tile's die area goal in its
+       sign-off
+   * - G11
+     - The top's counter snapshot path is 10 SLVT cells in a 13-cell ripple
+       chain, so the layout can give at most about 43 ps of the 62 ps
+       needed, and the plan did not show that synthesis shortens the chain.
+     - minor
+     - The first synthesis at 800 ps (+4.4 ps estimated, worst path at the
+       timestamp write data) is read for this path in the run record.
+     - top sign-off of the grade, slack in func at SS

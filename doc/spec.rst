@@ -557,8 +557,9 @@ BIST modes as in release 1.1. Slack at 888.9 ps is the slack at 800 ps plus
      - -64.6 ps
      - 2,136
      - 75 ps. A prefix count of the lanes' events into the slot enables,
-       mostly RVT and LVT, and a 70-ps clock-gate setup at a 50-ps slew.
-       Synthesis at 800 ps, SLVT on the count, sizing of the enable drivers.
+       8 of 21 cells SLVT already, and a 70-ps clock-gate setup at a 50-ps
+       slew. Synthesis at 800 ps, SLVT on the remaining cells of the path,
+       sizing of the enable drivers.
    * - tile E stage: operands to event source lane
      - -60.4 ps
      - 200
@@ -652,10 +653,10 @@ Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 Synthesis chooses each cell's threshold voltage from RVT, LVT and SLVT by
-timing and leakage, as for the release. The layout stages may resize and
-swap threshold voltage on setup paths only, and the last ECO swaps a cell on
-a failing path to a faster flavour only where the swap leaves 5 ps of hold
-slack. Hold padding uses RVT delay cells and buffers alone. Scan flops,
+timing and leakage, as for the release. The setup repairs of the layout
+stages resize cells and swap their threshold voltage on setup paths, the ECO
+stage on the extracted routes among them, and the hold repair after each
+swaps back nothing that it needs. Hold padding uses RVT delay cells and buffers alone. Scan flops,
 clock gates and clock tree cells keep their released choice. The share of
 SLVT cells is expected under 10% in each level, against the 28% limit, which
 the cell check (``make check-cells-tile``, ``check-cells-top``) measures on
@@ -709,6 +710,7 @@ Hold at FF
 Faster cells shorten the short paths as well. Only setup-critical paths take
 LVT or SLVT, and the hold repair after the clock tree and on the global
 routes pads what remains, to the released margins (tile 15 and 10 ps, top
-10 and 5 ps). Hold buffers took 4.99% of the cell area in release 1.0,
-against the 8% limit. The shift-mode hold at group boundaries keeps its
+10 and 5 ps). Hold buffers took 4.99% of the cell area of the whole block
+in release 1.0, against the 8% limit, and 7.37% of the top's own, most of
+it at the instruction inputs. The shift-mode hold at group boundaries keeps its
 833-ps margin, since the shift clocks are unchanged.
