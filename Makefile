@@ -58,38 +58,64 @@ include flow/fast.mk
 # sign-off
 # Every level is built to GDS and judged by the sign-off command, each in
 # every mode, then the shift workload's power and drop and the project's own
-# checks run. Release 1.1, the ECO on the top of release 1.0, is built and
-# judged in the same way. The tile goes first, since the top's runs read its
-# verdict and its shift power. The runs of the top, of the ECO and the own
-# checks then go side by side, each with its log in SIGNOFF_LOGS, which is
-# printed when all have ended. Every step runs, and the target fails if any of
-# them failed. SIGNOFF_FLAGS may add --record or --release to the full runs.
-# The hand-off views and the drop maps are made from the same runs.
+# checks run. Release 1.1, the ECO on the top of release 1.0, and release 1.2,
+# the 1.25 GHz grade, are built and judged in the same way. The steps run in
+# groups, each group side by side with its logs in SIGNOFF_LOGS, which are
+# printed when the group has ended. The tiles go first, since the tops' runs
+# read their verdicts and shift power. Every step runs, and the target fails
+# if any of them failed. SIGNOFF_FLAGS may add --record or --release to the
+# full runs. The hand-off views and the drop maps are made from the same runs.
 SIGNOFF_JOBS = 4
 SIGNOFF_FLAGS =
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
-signoff_first = \
+signoff_tiles = \
 	"signoff run signoff/xpc_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-	"signoff run signoff/xpc_tile.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)"
-signoff_together = \
+	"signoff run signoff/xpc_tile_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)"
+signoff_tile_shift = \
+	"signoff run signoff/xpc_tile.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)" \
+	"signoff run signoff/xpc_tile_fast.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)"
+signoff_tops = \
 	"signoff run signoff/xpc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"signoff run signoff/xpc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	"signoff run signoff/xpc_top_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"$(MAKE) -k checks check-floorplan-tile check-floorplan-top" \
-	"$(MAKE) checks-eco"
+	"$(MAKE) checks-eco" \
+	"$(MAKE) -k checks-fast check-floorplan-fast"
 signoff_after = \
 	"signoff run signoff/xpc_top.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)" \
 	"signoff run signoff/xpc_top_eco.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)" \
-	"$(MAKE) ir-maps ir-maps-eco" \
-	"$(MAKE) handoff handoff-compare" \
-	"$(MAKE) handoff-eco"
+	"signoff run signoff/xpc_top_fast.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)" \
+	"$(MAKE) check-release-digests"
+signoff_views = \
+	"$(MAKE) ir-maps ir-maps-eco ir-maps-fast" \
+	"$(MAKE) handoff handoff-compare"
+
+# $(1) group name, $(2) its steps
+signoff_group = number=0; for step in $(2); do number=$$((number + 1)); \
+		{ sh -c "$$step" > $(SIGNOFF_LOGS)/$(1)_$$number.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1)_$$number.status; } & done; wait; \
+	number=0; for step in $(2); do number=$$((number + 1)); echo "=== $$step"; cat $(SIGNOFF_LOGS)/$(1)_$$number.log; \
+		[ "$$(cat $(SIGNOFF_LOGS)/$(1)_$$number.status)" = 0 ] || failed=$$((failed + 1)); done
 
 .PHONY: signoff
-signoff: gds-tile views-tile gds-top gds-eco
+signoff: gds-tile views-tile gds-top gds-eco gds-fast
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); failed=0; \
-	for step in $(signoff_first); do echo "=== $$step"; sh -c "$$step" || failed=$$((failed + 1)); done; \
-	number=0; for step in $(signoff_together); do number=$$((number + 1)); \
-		{ sh -c "$$step" > $(SIGNOFF_LOGS)/$$number.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$number.status; } & done; wait; \
-	number=0; for step in $(signoff_together); do number=$$((number + 1)); echo "=== $$step"; cat $(SIGNOFF_LOGS)/$$number.log; \
-		[ "$$(cat $(SIGNOFF_LOGS)/$$number.status)" = 0 ] || failed=$$((failed + 1)); done; \
-	for step in $(signoff_after); do echo "=== $$step"; sh -c "$$step" || failed=$$((failed + 1)); done; \
+	$(call signoff_group,tiles,$(signoff_tiles)); \
+	$(call signoff_group,tile_shift,$(signoff_tile_shift)); \
+	$(call signoff_group,tops,$(signoff_tops)); \
+	$(call signoff_group,after,$(signoff_after)); \
+	for step in $(signoff_views); do echo "=== $$step"; sh -c "$$step" || failed=$$((failed + 1)); done; \
 	if [ $$failed -gt 0 ]; then echo "signoff: $$failed step(s) failed"; exit 1; fi; echo "signoff: every step passed"
+
+# The final DEFs of release 1.0's top and of release 1.1's ECO, as their
+# release runs made them (runs/release.rst, runs/release_1_1.rst).
+RELEASE_DIGESTS = \
+	$(BUILD)/xpc_top/final/xpc_top.def:f9e4381c656854abdbdf8dd58294b1daeb28c69aeb880aa4f58c63d26d4a5384 \
+	$(BUILD)/eco/xpc_top/final/xpc_top.def:512bda39cf7e12b7ad1c81a77307abcd1354fd915c091ae48e041f5da2ff7fbc
+
+.PHONY: check-release-digests
+check-release-digests:
+	@failed=0; for pair in $(RELEASE_DIGESTS); do file=$${pair%%:*}; digest=$${pair##*:}; \
+		found=$$(sha256sum < $$file 2>/dev/null | cut -c1-64); \
+		if [ "$$found" = "$$digest" ]; then echo "$$file: $$digest"; \
+		else echo "$$file: $${found:-missing}, release run $$digest"; failed=1; fi; done; \
+	if [ $$failed = 1 ]; then echo "check-release-digests: FAIL"; exit 1; fi; echo "check-release-digests: PASS"
