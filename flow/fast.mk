@@ -159,3 +159,8 @@ image-fast: $(FAST_TOP)/xpc_top_final.png
 
 $(FAST_TOP)/xpc_top_final.png: $(FAST_TOP)/final/xpc_top.odb flow/image.tcl
 	mkdir -p $(@D) && LEVEL=fast/xpc_top IMAGE_STAGE=final $(FLOW_IMAGE) flow/image.tcl > $(@D)/image_final.log 2>&1 || { tail -n 40 $(@D)/image_final.log; false; }
+
+# scan and BIST on the grade's final netlists with the layout's delays
+.PHONY: sdf-checks-fast
+sdf-checks-fast:
+	$(MAKE) -k check-sdf BUILD=$(FAST_ROOT) SDF_SETTINGS=fast/ SDF_CONSTRAINTS=constraints/fast

@@ -22,8 +22,12 @@ SDF_EXTRA =
 # Each level and corner is written in a session of its own from the final
 # database and the SPEF of that corner. The layout's files are digested in
 # the stamp but are no prerequisites, so that no layout stage is started.
+# SDF_SETTINGS names the folder of another build's settings under
+# flow/settings, and SDF_CONSTRAINTS that of its constraints.
+SDF_SETTINGS =
+SDF_CONSTRAINTS = constraints
 sdf_inputs = $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1)_$(2).spef scripts/write_sdf.tcl flow/corners.tcl \
-	flow/settings/$(1).tcl $(wildcard constraints/$(1).*.sdc) /opt/signoff/sdc.tcl \
+	flow/settings/$(SDF_SETTINGS)$(1).tcl $(wildcard $(SDF_CONSTRAINTS)/$(1).*.sdc) /opt/signoff/sdc.tcl \
 	$(if $(filter xpc_top,$(1)),$(BUILD)/xpc_tile/views/xpc_tile_$(2).lib)
 
 define sdf_file
@@ -33,7 +37,7 @@ $(SDF_BUILD)/$(1)_$(2).sha: FORCE
 
 $(SDF_BUILD)/$(1)_$(2).sdf: $(SDF_BUILD)/$(1)_$(2).sha
 	@test -n "$$(PNR)" || { echo "$$@: FAIL, no router command without flow/flow.mk"; exit 1; }
-	LEVEL=$(1) CORNERS=$(2) SDF_DATABASE=$(BUILD)/$(1)/final/$(1).odb SDF_SPEF=$(BUILD)/$(1)/final/$(1)_$(2).spef \
+	LEVEL=$(SDF_SETTINGS)$(1) CORNERS=$(2) SDF_DATABASE=$(BUILD)/$(1)/final/$(1).odb SDF_SPEF=$(BUILD)/$(1)/final/$(1)_$(2).spef \
 		SDF_OUTPUT=$$@ $$(PNR) scripts/write_sdf.tcl > $(SDF_BUILD)/$(1)_$(2).log 2>&1 || \
 		{ tail -n 20 $(SDF_BUILD)/$(1)_$(2).log; false; }
 endef
