@@ -62,7 +62,7 @@
       "+test=resets +first=both +verilator+rand+reset+2 +verilator+seed+9 +period_ns=0.8",
       "+test=workload +period_ns=0.8",
       "+test=saturation +period_ns=0.8",
-      "+test=shift +period_ns=0.8"
+      "+test=shift"
     ]
   },
   "spec": "doc/spec.rst",

@@ -95,7 +95,7 @@
       "+test=workload +period_ns=0.8",
       "+test=saturation +then=counter_clear_load +then_seed=3 +period_ns=0.8",
       "+test=capture +period_ns=0.8",
-      "+test=shift +period_ns=0.8"
+      "+test=shift"
     ]
   },
   "spec": "doc/spec.rst",

@@ -95,7 +95,8 @@ $(eval $(call fast_stage,xpc_top,place,flow/place.tcl,$(FAST_TOP_SOURCES) flow/s
 $(eval $(call fast_stage,xpc_top,cts,flow/cts.tcl,$(FAST_TOP_TIMING),$(FAST_TOP)/place/xpc_top.odb))
 $(eval $(call fast_stage,xpc_top,route,flow/route.tcl,$(FAST_TOP_TIMING),$(FAST_TOP)/cts/xpc_top.odb))
 $(eval $(call fast_stage,xpc_top,eco,flow/eco.tcl,$(FAST_TOP_TIMING),$(FAST_TOP)/route/xpc_top.odb))
-$(eval $(call fast_stage,xpc_top,last_eco,flow/last_eco.tcl,$(FAST_TOP_TIMING),$(FAST_TOP)/eco/xpc_top.odb))
+# The top's last ECO also swaps cells on the paths that still miss setup.
+$(eval $(call fast_stage,xpc_top,last_eco,flow/fast/last_eco.tcl,flow/last_eco.tcl $(FAST_TOP_TIMING),$(FAST_TOP)/eco/xpc_top.odb))
 $(eval $(call fast_stage,xpc_top,final,flow/finish.tcl,$(FAST_TOP_TIMING),$(FAST_TOP)/last_eco/xpc_top.odb))
 
 $(foreach stage,floorplan pins grid scan registers place cts route eco last_eco final,$(FAST_TOP)/$(stage)/inputs.sha): $(FAST_TILE_VIEWS)
