@@ -398,10 +398,11 @@ covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
        a faster threshold voltage, which the last ECO script never does. It
        swaps only the drivers of held wires, for slew.
      - minor
-     - The plan names the ECO stage on the extracted routes, whose setup
-       repair sizes cells and swaps their threshold voltage when setup is
-       missed.
-     - the grade's ECO stage log and its setup report
+     - The grade's last ECO (flow/fast/last_eco.tcl) swaps the cells of the
+       paths that still miss setup to a faster threshold voltage where every
+       scene keeps its hold slack, and sizes what is left.
+     - the grade's last ECO log and its setup report
+       (runs/xpc_fast_closure.rst)
    * - G10
      - The floorplan script sizes the tile from its synthesized area, so the
        grade's slightly larger netlist gives a tile 0.32 um wider, which

@@ -644,19 +644,24 @@ Release 1.1's worst setup port (``instr_data[2531]``, -54.2 ps flat at
 sign-off finds its shift hold 82 ps clear at FF, and its BUFx2 drives 31 fF
 of M7 to spine B with a 261-ps slew at the register, which sets a 75-ps setup
 time. The grade gives the row-3 and row-4 ports a BUFx4, which has the
-footprint of the rows 1 and 2 delay cell and halves the slew, and the layout
-run reads which ports the flow pads beyond what sign-off needs, so that the
-padding can be limited by setup slack. The port registers keep the tree's
-released skew rule, within 30 ps of the mean by the specification.
+footprint of the rows 1 and 2 delay cell and halves the slew. The port
+registers keep the tree's released skew rule, within 30 ps of the mean by the
+specification. The south strip, where the port cells stand, is the most
+crowded place of the die, and the layout runs of the grade
+(runs/xpc_fast_closure.rst) show that a faster port buffer there costs a
+hold cell at FF for each port, so the ports that still miss setup after
+routing are closed by the last ECO instead.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 Synthesis chooses each cell's threshold voltage from RVT, LVT and SLVT by
 timing and leakage, as for the release. The setup repairs of the layout
-stages resize cells and swap their threshold voltage on setup paths, the ECO
-stage on the extracted routes among them, and the hold repair after each
-swaps back nothing that it needs. Hold padding uses RVT delay cells and buffers alone. Scan flops,
+stages resize cells and swap their threshold voltage on setup paths. The
+grade's last ECO then swaps each cell on a path that still misses a 10-ps
+aim to the next faster threshold voltage, worst path first, and keeps a swap
+only where every scene keeps its hold slack, at least 5 ps or what it had.
+It sizes what still misses and routes the changed nets again. Hold padding uses RVT delay cells and buffers alone. Scan flops,
 clock gates and clock tree cells keep their released choice. The share of
 SLVT cells is expected under 10% in each level, against the 28% limit, which
 the cell check (``make check-cells-tile``, ``check-cells-top``) measures on
