@@ -17,6 +17,24 @@ xpc_tile,setup_slack_ns,0.033081
 xpc_tile,synth_cells,15304
 xpc_tile,timed_endpoints,22377
 xpc_tile,wire_length_um,184906
+xpc_tile_fast,bench_cycles,4128
+xpc_tile_fast,bench_evals_per_cycle,64
+xpc_tile_fast,bench_events_per_cycle,2
+xpc_tile_fast,bench_shift_end_ns,8382.28
+xpc_tile_fast,bench_shift_filled_ns,4048.11
+xpc_tile_fast,cell_area_um2,3232.42
+xpc_tile_fast,core_area_um2,5301.81
+xpc_tile_fast,die_area_um2,5426.95
+xpc_tile_fast,excepted_endpoints,32
+xpc_tile_fast,exceptions,8
+xpc_tile_fast,hold_slack_ns,0.009948
+xpc_tile_fast,max_delays_ns,0.8
+xpc_tile_fast,period_ns,0.8
+xpc_tile_fast,power_mw,5.66467
+xpc_tile_fast,setup_slack_ns,0.032358
+xpc_tile_fast,synth_cells,15373
+xpc_tile_fast,timed_endpoints,22377
+xpc_tile_fast,wire_length_um,187856
 xpc_top,bench_cycles,4119
 xpc_top,bench_evals_per_cycle,64
 xpc_top,bench_events_per_cycle,2
