@@ -66,6 +66,22 @@ without loads. The tile and its views are those of release 1.0, so the chip's
 floorplan and pin plan do not change. The block's netlist, parasitics and
 timing views do.
 
+Release 1.2 is a faster grade of release 1.1, with ``core_clk`` at 800 ps
+(1.25 GHz) and the same function. ``make handoff-fast`` writes its views,
+with a manifest of their own, into build/fast/handoff/, and ``make
+gds-fast`` makes the layout behind them; ``make handoff`` builds them too.
+The outline, the pins and their order, the bump grid, the power grid and the
+layers are those of release 1.1, and so are the tile's outline and pins, so
+the chip's floorplan and pin plan do not change. Both levels are laid out
+afresh, so every netlist, parasitic file, timing view and GDS differs. The
+constraints take the 800-ps period in constraints/fast, and the fabric and
+shift clocks and every port budget keep their values. In the timing views
+the setup and hold arcs of the inputs agree with the top's own timing within
+0.14 ps, and the clock-to-output arcs are 26 to 45 ps optimistic, because the
+view leaves out the 5% derate, as for release 1.0 (``make handoff-fast``,
+build/fast/handoff_work/compare). The grade's power and drop are in the
+README's release 1.2 section.
+
 The abstract closes every layer over the whole block, M8 and M9 included, so
 the chip routes nothing over it. A timing view holds the functional and the
 shift clocks side by side and serves every mode. Its setup and hold checks

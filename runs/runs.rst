@@ -278,3 +278,86 @@ um\ :sup:`2`. A dash means that the run did not measure the figure.
      - 0
      - pass
      - 4,977.8 (top's own cells)
+   * - release 1.1 ECO, make signoff from a clean clone (runs/release_1_1.rst)
+     - 84c0947
+     - top, ECO
+     - sign-off, SIGNOFF PASS
+     - +37.2 (func, capture, bist)
+     - 0
+     - +3.9 (shift, FF)
+     - 0
+     - pass
+     - top's own cells, 788 added and 249 removed
+   * - grade, tile trial with the outline sized from the netlist
+       (runs/xpc_fast_closure.rst)
+     - c54f25f
+     - tile
+     - final
+     - +21.5 (flow)
+     - 0
+     - +4.9 (flow)
+     - 0
+     - -
+     - -
+   * - grade, tile in the released outline
+     - 494cec6
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +32.4
+     - 0
+     - +9.9
+     - 0
+     - pass
+     - 3,232.4
+   * - grade, top attempt 1: row-3 and row-4 ports on BUFx4
+     - 9326d4c
+     - top
+     - final
+     - -96.8 (flow)
+     - -1,482.8
+     - +6.9 (flow, shift)
+     - 1 gcell edge at global route
+     - 0 router violations
+     - 5,068.1 (top's own cells)
+   * - grade, top attempt 2: ports on BUFx4f
+     - 9326d4c with BUFx4f
+     - top
+     - final
+     - -117.3 (flow)
+     - -345.7
+     - -20.5 (flow, shift)
+     - -
+     - 0 router violations
+     - 5,327.4 (top's own cells)
+   * - grade, top attempt 3: the release's port buffers
+     - 9326d4c with BUFx2
+     - top
+     - global route
+     - -
+     - -
+     - -
+     - 2 gcell edges, stops
+     - -
+     - -
+   * - grade, top attempt 4: attempt 1 with threshold swaps and sizing in the
+       last ECO
+     - 494cec6
+     - top
+     - final
+     - +9.0 (flow)
+     - 0
+     - +6.8 (flow, shift)
+     - 1 gcell edge at global route
+     - 0 router violations
+     - 5,069.0 (top's own cells)
+   * - grade, top with the capture mode, a 30-ps aim and port hold padding in
+       the last ECO
+     - 2ddd135
+     - top
+     - final
+     - +9.0 (flow)
+     - 0
+     - +8.8 (flow)
+     - 1 gcell edge at global route
+     - 0 router violations
+     - 5,093.7 (top's own cells)

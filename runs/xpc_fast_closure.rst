@@ -131,9 +131,56 @@ the wires extracted anew, then gave +9.0 ps. The same swaps on attempt 2's
 ECO stage gave +6.3 ps setup with 998 swaps, but its hold misses in shift
 remained, so attempt 1 is the base.
 
-What is not settled
--------------------
+Flat timing
+-----------
 
-The flow's extraction read release 1.1's top 6 ps better in shift hold
-than sign-off did (+10.0 against +3.9 ps), and the grade's top has +6.8 ps
-in the flow. The sign-off run of the top decides it.
+The own check of the hierarchy (``make checks-fast``) then failed in 7 of 8
+sessions on attempt 4. It counts the port budgets from the mean clock arrival
+of every register of the flat design, the tiles' included, which at FF lies
+28 ps ahead of the mean that the top's own timing uses (214.7 against
+242.9 ps at ``instr_data[1302]``), and which moves the outputs' budgets as
+well. Hold failed at FF by up to 9.4 ps at eight instruction inputs that
+the top's own timing gives +18.7 ps. Setup failed by 3.3 ps at
+``xalarm[50]`` and by 13.0 ps in capture at ``scan_out[20]``, where the
+scan outputs take the X-alarm outputs' 445 ps inside the 800-ps bound and
+which no stage of the flow times, since the flow's scenes are the functional
+and the shift mode.
+
+The grade's last ECO therefore adds the capture mode at SS as a scene, aims
+its swaps at 30 ps, and gives each instruction input whose hold slack is
+under 30 ps delay cells between its pin and its first cell, as long as its
+setup slack stays above three times what they add at FF. At 2ddd135 it made
+955 swaps and put 423 delay cells at 358 inputs. The flow's final figures
+are setup +9.0 ps, capture +16.0 ps and hold +8.8 ps, and flat timing
+passes in all eight sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat session
+     - attempt 4
+     - 2ddd135
+   * - func, slow
+     - setup -3.3 ps
+     - setup +15.4 ps
+   * - func, fast
+     - hold -9.4 ps
+     - hold +6.3 ps
+   * - shift, slow
+     - pass
+     - setup +37.0 ps, hold +21.9 ps
+   * - shift, fast
+     - hold -9.1 ps
+     - hold +6.3 ps
+   * - capture, slow
+     - setup -13.0 ps
+     - setup +15.4 ps
+   * - capture, fast
+     - hold -9.4 ps
+     - hold +6.3 ps
+   * - bist, slow
+     - setup -3.3 ps
+     - setup +15.4 ps
+   * - bist, fast
+     - hold -9.4 ps
+     - hold +6.3 ps
