@@ -164,4 +164,4 @@ $(FAST_TOP)/xpc_top_final.png: $(FAST_TOP)/final/xpc_top.odb flow/image.tcl
 # scan and BIST on the grade's final netlists with the layout's delays
 .PHONY: sdf-checks-fast
 sdf-checks-fast:
-	$(MAKE) -k check-sdf BUILD=$(FAST_ROOT) SDF_SETTINGS=fast/ SDF_CONSTRAINTS=constraints/fast
+	$(MAKE) -k check-sdf BUILD=$(FAST_ROOT) SDF_SETTINGS=fast/ SDF_CONSTRAINTS=constraints/fast BIST_CORE_PERIOD_NS=0.8

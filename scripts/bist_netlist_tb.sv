@@ -1,8 +1,12 @@
 `timescale 1ns / 1fs
 
+`ifndef CORE_PERIOD_NS
+`define CORE_PERIOD_NS 0.888889
+`endif
+
 module bist_netlist_tb;
 
-    localparam real CORE_PERIOD = 0.888889;
+    localparam real CORE_PERIOD = `CORE_PERIOD_NS;
     localparam real FABRIC_PERIOD = 2.5;
     localparam real RESET_LENGTH = 20.0;
     localparam real SETTLE = 5.0;
@@ -198,6 +202,8 @@ module bist_netlist_tb;
         int bist_cycles;
         int clear_cycles;
         int slots [$];
+
+        $display("bist: core clock period %0.6f ns", CORE_PERIOD);
 
         // both resets at their minimum length
         #(SETTLE + RESET_LENGTH);

@@ -85,7 +85,7 @@ check-bist-top-sdf-$(1): $(SDF_BUILD)/xpc_top_joined_$(1).sdf
 		$$(addprefix --netlist ,$$(SDF_NETLISTS) $$(BIST_MODELS)) $$(addprefix --liberty ,$$(CHECK_LIBS)) \
 		> $(SDF_BUILD)/bist_$(1)/models.log 2>&1 || \
 		{ cat $(SDF_BUILD)/bist_$(1)/models.log; echo "$$@: FAIL, no cell models"; exit 1; }
-	@printf '%s\n' $(SDF_BUILD)/bist_$(1)/cells.v $$(BIST_MODELS) $$(SDF_NETLISTS) scripts/bist_netlist_tb.sv \
+	@printf '%s\n' $$(BIST_DEFINES) $(SDF_BUILD)/bist_$(1)/cells.v $$(BIST_MODELS) $$(SDF_NETLISTS) scripts/bist_netlist_tb.sv \
 		> $(SDF_BUILD)/bist_$(1)/files.f
 	$$(call sdf_simulation,$$@,bist,$(SDF_BUILD)/bist_$(1),bist_netlist_tb,$$(BIST_SEED),$(1))
 endef
