@@ -156,6 +156,114 @@ if {[worst_of_scenes -max] < 0} {
     extract_timing $build/last_eco/$level.spef
 }
 
+# slew after the reroutes
+# The routes of this stage lead some wires round the crowded spines, which
+# sign-off's extraction reads up to 8% slower than the flow's. The driver of
+# each net whose slew is above slew_aim takes a cell of about twice the
+# strength. A net whose driver has none takes a buffer halfway to its slowest
+# load, and a held wire is freed for it, as in the ECO stage. Only those nets
+# are routed again and extracted. A new route can itself go round the crowd,
+# up to 270 um on M7 for a 44-um hop in spine B, so the rounds go on while
+# nets are left, ten at most. A repair of every net over the aim buffered 72
+# nets and cost 100 ps of setup.
+set slew_aim [expr {0.85 * 320.0}]
+set stronger {
+    BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx12f
+    BUFx8 BUFx16f BUFx10 BUFx16f BUFx12 BUFx24 BUFx12f BUFx24
+    INVx1 INVx2 INVx2 INVx4 INVx3 INVx6 INVx4 INVx8 INVx5 INVx11 INVx6 INVx13
+}
+set slew_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set slew_drivers 0
+set slew_buffers 0
+for {set round 0} {$round < 10} {incr round} {
+    set slow {}
+    with_scan_enable_free {
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set worst 0.0
+            set worst_load ""
+            foreach pin [load_pins $net] {
+                set slew [get_property $pin slew_max]
+                if {$slew > $worst} {
+                    set worst $slew
+                    set worst_load $pin
+                }
+            }
+            if {$worst > $slew_aim} {
+                lappend slow $net $worst_load $worst
+            }
+        }
+    }
+    puts [format "last_eco: slew round %d, %d nets above %.0f ps" $round [expr {[llength $slow] / 3}] $slew_aim]
+    if {[llength $slow] == 0 || $round == 9} {
+        break
+    }
+    set changes [expr {$slew_drivers + $slew_buffers}]
+    global_route -start_incremental
+    foreach {net worst_load worst} $slow {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+        set larger ""
+        if {[regexp {^((BUF|INV)x[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> size kind vt] && [dict exists $stronger $size]} {
+            set larger [$db findMaster [dict get $stronger $size]_ASAP7_75t_$vt]
+        }
+        if {$larger ne "" && $larger ne "NULL"} {
+            puts [format "last_eco: %s at %.1f ps, driver %s from %s to %s" [$net getName] $worst [$driver getName] $master [$larger getName]]
+            set held [$driver isDoNotTouch]
+            $driver setDoNotTouch 0
+            $driver swapMaster $larger
+            $driver setDoNotTouch $held
+            $driver setPlacementStatus PLACED
+            incr slew_drivers
+        } else {
+            $net setDoNotTouch 0
+            set load_inst [$block findInst [get_full_name [get_cells -of_objects $worst_load]]]
+            set dbu [$block getDefUnits]
+            lassign [$load_inst getLocation] load_x load_y
+            set driver_x $load_x
+            set driver_y $load_y
+            if {$driver ne ""} {
+                lassign [$driver getLocation] driver_x driver_y
+            }
+            set location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]]
+            puts [format "last_eco: %s at %.1f ps, driver %s, buffer at %.1f %.1f um" [$net getName] $worst $master {*}$location]
+            set loads [load_pins $net]
+            set held_loads {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+                    lappend held_loads [$iterm getInst]
+                    [$iterm getInst] setDoNotTouch 0
+                }
+            }
+            insert_buffer -buffer_cell [$slew_buffer getName] -load_pins $loads -location $location \
+                -buffer_name slew_buffer_$slew_buffers -net_name slew_net_$slew_buffers
+            foreach inst $held_loads {
+                $inst setDoNotTouch 1
+            }
+            incr slew_buffers
+        }
+    }
+    if {$changes == $slew_drivers + $slew_buffers} {
+        global_route -end_incremental
+        break
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $reports/drc.rpt -verbose 1
+    save_stage last_eco
+    extract_timing $build/last_eco/$level.spef
+    report_scenes slew_round_$round
+}
+puts "last_eco: $slew_drivers slew drivers made stronger, $slew_buffers slew buffers, [expr {[llength $slow] / 3}] nets left above the aim"
+
 save_stage last_eco
 report_scenes last_eco
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
