@@ -158,8 +158,10 @@ if {[worst_of_scenes -max] < 0} {
 
 # slew after the reroutes
 # The routes of this stage lead some wires round the crowded spines, which
-# sign-off's extraction reads up to 8% slower than the flow's. The driver of
-# each net whose slew is above slew_aim takes a cell of about twice the
+# sign-off's extraction reads up to 15% slower than the flow's, and up to
+# 26% slower on the held M7 wires to spine B (0.3335 ns at sign-off against
+# 265 ps at the far end of one). The driver of each net whose slew is above
+# slew_aim, or held_aim on a held wire, takes a cell of about twice the
 # strength. A net whose driver has none takes a buffer halfway to its slowest
 # load, and a held wire is freed for it, as in the ECO stage. Only those nets
 # are routed again and extracted. A new route can itself go round the crowd,
@@ -167,6 +169,7 @@ if {[worst_of_scenes -max] < 0} {
 # nets are left, ten at most. A repair of every net over the aim buffered 72
 # nets and cost 100 ps of setup.
 set slew_aim [expr {0.85 * 320.0}]
+set held_aim 250.0
 set stronger {
     BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx12f
     BUFx8 BUFx16f BUFx10 BUFx16f BUFx12 BUFx24 BUFx12f BUFx24
@@ -191,12 +194,12 @@ for {set round 0} {$round < 10} {incr round} {
                     set worst_load $pin
                 }
             }
-            if {$worst > $slew_aim} {
+            if {$worst > ([$net isDoNotTouch] ? $held_aim : $slew_aim)} {
                 lappend slow $net $worst_load $worst
             }
         }
     }
-    puts [format "last_eco: slew round %d, %d nets above %.0f ps" $round [expr {[llength $slow] / 3}] $slew_aim]
+    puts [format "last_eco: slew round %d, %d nets above %.0f ps, or %.0f ps if held" $round [expr {[llength $slow] / 3}] $slew_aim $held_aim]
     if {[llength $slow] == 0 || $round == 9} {
         break
     }
