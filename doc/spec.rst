@@ -658,10 +658,17 @@ Threshold voltages
 Synthesis chooses each cell's threshold voltage from RVT, LVT and SLVT by
 timing and leakage, as for the release. The setup repairs of the layout
 stages resize cells and swap their threshold voltage on setup paths. The
-grade's last ECO then swaps each cell on a path that still misses a 10-ps
-aim to the next faster threshold voltage, worst path first, and keeps a swap
+grade's last ECO then swaps each cell on a path that still misses a 30-ps
+aim (10 ps in the first runs, 30 ps to cover the port budgets' offset in
+flat timing) to the next faster threshold voltage, worst path first, and keeps a swap
 only where every scene keeps its hold slack, at least 5 ps or what it had.
-It sizes what still misses and routes the changed nets again. Hold padding uses RVT delay cells and buffers alone. Scan flops,
+It sizes what still misses and routes the changed nets again. Those
+reroutes can lead a wire of spine B round the full horizontal layers on M7,
+so the stage ends with slew rounds: the driver of each net whose slew is
+above 272 ps, or 250 ps on a held M7 wire, whose far end sign-off reads up
+to 26% slower, takes a cell of twice the strength, or a buffer halfway, and
+only those nets are routed again until none is left. Hold padding uses RVT
+delay cells and buffers alone. Scan flops,
 clock gates and clock tree cells keep their released choice. The share of
 SLVT cells is expected under 10% in each level, against the 28% limit, which
 the cell check (``make check-cells-tile``, ``check-cells-top``) measures on

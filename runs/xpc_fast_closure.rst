@@ -184,3 +184,47 @@ passes in all eight sessions.
    * - bist, fast
      - hold -9.4 ps
      - hold +6.3 ps
+
+Slew after the last ECO
+-----------------------
+
+The first sign-off reading of the routed top at 2ddd135 (``signoff run
+signoff/xpc_top_fast.toml --only slack,electrical``) passed slack and failed
+the slew limit of 0.32 ns at nine pins at SS::
+
+    u_spine.spine_west[92]$_DFF_P_/D     0.320000    0.536624   -0.216624 (VIOLATED)
+    load_slew24148/A                     0.320000    0.535271   -0.215271 (VIOLATED)
+    u_spine.spine_west[87]$_DFF_P_/D     0.320000    0.466941   -0.146941 (VIOLATED)
+    u_ports.bundle_data[377]$_DFF_P_/D   0.320000    0.384107   -0.064107 (VIOLATED)
+    u_ports.bundle_data[1303]$_DFF_P_/D  0.320000    0.333033   -0.013033 (VIOLATED)
+
+The flow's own final report showed seven of them (497.5 ps at
+``spine_west[92]``). At the ECO stage the same net had 28 fF of wire, and
+after the last ECO 63 fF: its 44-um hop in spine B had been routed again with
+266 um on M7, since the horizontal layers there are full. The reroutes of
+the last ECO (the delay cells at the ports and the sizing) had led a few
+wires of spine B round the crowd in this way. The port wire of
+``bundle_data[377]`` is a held M7 wire whose driver was already an SLVT
+BUFx4, the largest cell that the release's swaps reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt at the end of the last ECO
+     - result
+   * - repair of every net above 85% of the limit (``repair_design`` with a
+       272-ps limit), then routing and extraction, three rounds
+     - 72 nets repaired and 98 buffers, setup -97.8 ps in capture; dropped
+   * - the driver of each free net above 272 ps to twice the strength, or a
+       buffer halfway to its slowest load, three rounds
+     - setup +7.5 ps, three pins still above the limit in the flow (386.1 ps
+       on a new buffer's wire, 353.7 ps on the held wire, 334.0 ps)
+   * - the same on held wires too (a held wire without a stronger driver is
+       freed for its buffer), while nets are left, ten rounds at most
+     - converged in five rounds, setup +9.1 ps; sign-off still read
+       ``bundle_data[1303]`` at 0.3335 ns, whose held wire the flow reads at
+       264.9 ps
+   * - held wires aimed at 250 ps, free nets at 272 ps (1c49674)
+     - converged in five rounds with 50 stronger drivers and 3 buffers; flow
+       final setup +8.7 ps, capture +15.8 ps, hold +8.8 ps; sign-off slack
+       and electrical pass
