@@ -1,5 +1,17 @@
 source flow/last_eco.tcl
 
+# Changed cells are legalized, their nets routed again from the incremental
+# global routes, and the wires extracted anew.
+proc route_changes {} {
+    global reports build level
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $reports/drc.rpt -verbose 1
+    save_stage last_eco
+    extract_timing $build/last_eco/$level.spef
+}
+
 # setup swaps
 # Cells on the paths that still miss setup_vt_aim take the next faster
 # threshold voltage, worst path first and one step a round, and a swap stays
@@ -133,12 +145,7 @@ if {[llength $padding]} {
         incr padded_ports
     }
     global_connect
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental
-    detailed_route -output_drc $reports/drc.rpt -verbose 1
-    save_stage last_eco
-    extract_timing $build/last_eco/$level.spef
+    route_changes
 }
 puts "last_eco: $padding_cells delay cells at $padded_ports instruction inputs"
 
@@ -148,12 +155,7 @@ puts "last_eco: $padding_cells delay cells at $padded_ports instruction inputs"
 if {[worst_of_scenes -max] < 0} {
     global_route -start_incremental
     repair_timing -setup -sequence size -setup_margin 5
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental
-    detailed_route -output_drc $reports/drc.rpt -verbose 1
-    save_stage last_eco
-    extract_timing $build/last_eco/$level.spef
+    route_changes
 }
 
 # slew after the reroutes
@@ -257,15 +259,59 @@ for {set round 0} {$round < 10} {incr round} {
         global_route -end_incremental
         break
     }
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental
-    detailed_route -output_drc $reports/drc.rpt -verbose 1
-    save_stage last_eco
-    extract_timing $build/last_eco/$level.spef
+    route_changes
     report_scenes slew_round_$round
 }
 puts "last_eco: $slew_drivers slew drivers made stronger, $slew_buffers slew buffers, [expr {[llength $slow] / 3}] nets left above the aim"
+
+# clock leaves
+# Sign-off holds the clock pins of the registers to 60 ps at TT, which is
+# about 85 ps at SS. A leaf of 33 registers on a BUFx8 reached 61.7 ps at TT
+# (86.8 ps at SS), so each clock net whose register pins are slower than
+# clock_slew_aim at SS takes a driver of about twice the strength, and only
+# those nets are routed again.
+set clock_slew_aim 78.0
+set clock_drivers 0
+global_route -start_incremental
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set worst 0.0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            set pin [get_pins -quiet [$iterm getName]]
+            if {$pin ne ""} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+    }
+    if {$driver eq "" || $worst <= $clock_slew_aim} {
+        continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> size vt] && [dict exists $stronger $size]} {
+        set larger [$db findMaster [dict get $stronger $size]_ASAP7_75t_$vt]
+        if {$larger ne "NULL"} {
+            puts [format "last_eco: clock net %s at %.1f ps, driver %s from %s to %s" [$net getName] $worst [$driver getName] $master [$larger getName]]
+            set held [$driver isDoNotTouch]
+            $driver setDoNotTouch 0
+            $driver swapMaster $larger
+            $driver setDoNotTouch $held
+            $driver setPlacementStatus PLACED
+            incr clock_drivers
+        }
+    }
+}
+if {$clock_drivers > 0} {
+    route_changes
+} else {
+    global_route -end_incremental
+}
+puts "last_eco: $clock_drivers clock drivers made stronger"
 
 save_stage last_eco
 report_scenes last_eco
