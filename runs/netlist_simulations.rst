@@ -397,3 +397,36 @@ static timing cuts that crossing, and the second stage resolves it. The
 waivers are listed in waivers.rpt beside each run's violations.rpt. The
 scan runs of release 1.0 were not made again with the later testbenches,
 whose change touches BIST alone.
+
+Release 1.2
+-----------
+
+``make sdf-checks-fast`` ran on the grade's final databases of 1c49674 (top
+odb 45093091080f, SPEF 099601d69911, the same files as in the release run of
+that commit), with the BIST testbench's core clock at 800 ps
+(``BIST_CORE_PERIOD_NS``, commit 66ae555). It took 1 h 33 min beside other
+runs. The runs were not made again on the trial of the clock leaf drivers,
+which changes five clock buffers of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - waived
+   * - scan, slow
+     - PASS, 32 chains of 1,138 to 1,141 flops, every bit intact over 1,397
+       shifts, no timing-check violation
+     - none
+   * - scan, fast
+     - PASS, as at the slow corner
+     - none
+   * - BIST, slow
+     - PASS, March C- in 20,475 core cycles, clear 2,050 cycles later
+     - none
+   * - BIST, fast
+     - PASS, March C- in 20,463 core cycles, clear 2,050 cycles later
+     - 1 (``u_host.u_request_sync.stage1`` setup)
+
+Each run applied every row of its file (4,512,084 IOPATH rows at SS and
+4,512,272 at FF, 654,206 INTERCONNECT and 1,556,499 TIMINGCHECK rows).

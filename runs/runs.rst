@@ -361,3 +361,34 @@ um\ :sup:`2`. A dash means that the run did not measure the figure.
      - 1 gcell edge at global route
      - 0 router violations
      - 5,093.7 (top's own cells)
+   * - grade, top with the slew rounds in the last ECO (runs/xpc_fast_closure.rst)
+     - 1c49674
+     - top
+     - final
+     - +8.7 (flow)
+     - 0
+     - +8.8 (flow)
+     - 1 gcell edge at global route
+     - 0 router violations
+     - 5,098.3 (top's own cells)
+   * - release 1.2, make signoff from a clean clone (runs/release_1_2.rst)
+     - 1c49674
+     - tile, top, ECO, grade tile, grade top
+     - sign-off; grade top SIGNOFF FAIL (clock pin slew 61.7 ps at TT), the
+       other four SIGNOFF PASS
+     - grade top +25.3, grade tile +32.4
+     - 0
+     - grade top +5.7 (shift, FF), grade tile +9.9 (FF)
+     - 0
+     - pass
+     - 5,098.5 (grade top's own cells)
+   * - grade, top with the clock leaf drivers in the last ECO, trial
+     - 6d6a125
+     - top
+     - final
+     - +7.2 (flow)
+     - 0
+     - +8.8 (flow)
+     - -
+     - 0 router violations
+     - 5,099.0 (top's own cells)

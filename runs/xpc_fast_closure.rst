@@ -228,3 +228,17 @@ BUFx4, the largest cell that the release's swaps reach.
      - converged in five rounds with 50 stronger drivers and 3 buffers; flow
        final setup +8.7 ps, capture +15.8 ps, hold +8.8 ps; sign-off slack
        and electrical pass
+
+Clock pins at TT
+----------------
+
+The release run of 1c49674 (runs/release_1_2.rst) then failed the clock pin
+slew of the grade's top at TT, 61.714 ps against 60 ps on nine registers of
+the first event intake and the log queue. Their leaves hold 33 registers on
+a BUFx8 each (``clknet_leaf_14`` of the core clock, 87.5 ps at SS in the
+flow, 86.8 ps in sign-off's timing). The flow times SS and FF alone, and
+sign-off's TT slew is about 0.71 times its SS slew on these pins. The last
+ECO now ends by giving each clock leaf whose register pins are above 78 ps
+at SS a driver of twice the strength, and routes those nets again. On a
+trial build it changed five leaves from BUFx8 to BUFx16f, with the flow's
+final setup at +7.2 ps and hold at +8.8 ps.

@@ -60,3 +60,39 @@ estimate.
 The heavier workload at the top is shift by drop. At 1.25 times it the top's
 share reads 1.32% and the tile's functional 0.33%, 1.65% in all against the
 specification's 3%.
+
+Release 1.2
+-----------
+
+The maps in runs/ir/fast come from ``make ir-maps-fast`` in the release run of
+1c49674 (runs/release_1_2.rst), on build/signoff/xpc_tile_fast, xpc_top_fast,
+xpc_tile_fast-shift and xpc_top_fast-shift. The functional workload runs at
+1.25 GHz. Every figure is an estimate, as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - map
+     - power
+     - worst drop, VDD
+     - worst drop, VSS
+   * - xpc_tile_func_VDD.png, xpc_tile_func_VSS.png
+     - 5.66 mW
+     - 2.11 mV (0.301%) at clkbuf_leaf_2_clk
+     - 2.84 mV (0.406%) at clkbuf_leaf_6_clk
+   * - xpc_tile_shift_VDD.png, xpc_tile_shift_VSS.png
+     - 6.44 mW
+     - 0.976 mV (0.139%)
+     - 0.993 mV (0.142%)
+   * - xpc_top_func_VDD.png, xpc_top_func_VSS.png
+     - 102.6 mW
+     - 6.47 mV (0.924%) at u_tile0
+     - 7.41 mV (1.059%) at u_tile4
+   * - xpc_top_shift_VDD.png, xpc_top_shift_VSS.png
+     - 77.82 mW
+     - 6.93 mV (0.990%) at u_tile5
+     - 7.54 mV (1.077%) at u_tile4
+
+The heavier workload at the top is shift by drop. At 1.25 times it the top's
+share reads 1.35% and the tile's functional 0.51%, 1.85% in all against the
+specification's 3%.

@@ -1,0 +1,137 @@
+Release 1.2 run
+===============
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
+1c49674 with an empty build folder, and the checkout did not move during the
+run. It rebuilt release 1.0 (tile and top), the ECO of release 1.1 and the
+1.25 GHz grade (its tile and its top) from synthesis to GDS, ran the sign-off
+command on all five configurations, the shift workload's power and drop of
+each level, the own checks on release 1.0, on the ECO and on the grade, the
+release digests, the drop maps and the hand-off views. It started at 18:47
+and ended at 21:37 (2 h 50 min), beside other runs on the same machine. make
+returned an error, since one step, the grade top's sign-off, failed.
+
+The rebuilt databases have the digests of the earlier release runs: the
+top's final DEF f9e4381c6568 (release 1.0), the tile's c8162c1c4e20 and its
+GDS 42c530f720e8, and the ECO's final DEF 512bda39cf7e (``make
+check-release-digests``). The grade's final DEFs are 56427ec16faa (top) and
+those of the tile's recorded run; a trial of the same commit in another work
+tree gave the same top DEF.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS xpc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS xpc_tile_fast: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PARTIAL xpc_tile-shift (not signed off): 2 passed (power and ir, as asked)
+    SIGNOFF PARTIAL xpc_tile_fast-shift (not signed off): 2 passed (power and ir, as asked)
+    SIGNOFF PASS xpc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS xpc_top_eco: 32 passed; not applicable: antenna, record
+    SIGNOFF FAIL xpc_top_fast (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PARTIAL xpc_top-shift (not signed off): 2 passed (power and ir, as asked)
+    SIGNOFF PARTIAL xpc_top_eco-shift (not signed off): 2 passed (power and ir, as asked)
+    SIGNOFF PARTIAL xpc_top_fast-shift (not signed off): 2 passed (power and ir, as asked)
+    check-release-digests: PASS
+
+The record check wrote the grade top's figures to runs/signoff.csv, and the
+other four configurations' figures did not move. The excerpt of the grade
+top's run is runs/excerpts/xpc_top_fast_signoff_release.txt.
+
+The grade's top failed one item, the clock pin slew at TT, in every mode::
+
+    fail slew/func/TT: 61.714 ps (at most 60), intake[0].u_intake.stage_upper[9]$_DFF_P_/CLK; 9 of 7364 pins over
+
+Nine registers of the first event intake and the log queue sit on clock
+leaves of 33 registers each, driven by a BUFx8 (``clknet_leaf_14`` of the
+core clock, 87.5 ps at SS in the flow's own timing, 86.8 ps in sign-off's).
+The release's last ECO moves registers that stand far from their leaf
+driver, and no stage of the flow times the typical corner, at which the
+limit applies. The grade's last ECO now ends by giving every clock leaf whose
+register pins are above 78 ps at SS, about 55 ps at TT, a driver of twice the
+strength. On a trial build of that commit it changed the drivers of five
+leaves (BUFx8 to BUFx16f), the worst leaf with registers fell to 67 ps at SS, and the
+flow's final figures were setup +7.2 ps and hold +8.8 ps. The change is commit
+6d6a125. The sign-off command's timing group on that trial (``signoff run
+signoff/xpc_top_fast.toml --only timing``) had passed slack, electrical,
+corners and parasitics but not reached its clocks check when this record
+was written, and no make signoff has run at one commit with the change, so
+the grade is not signed off.
+
+Grade figures
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - top
+   * - setup slack, worst mode at SS, 800 ps
+     - +32.4 ps (func, capture)
+     - +25.3 ps (func, capture, bist)
+   * - hold slack, worst mode and corner
+     - +9.9 ps (FF)
+     - +5.7 ps (shift, FF)
+   * - power, functional workload at 1.25 GHz
+     - 5.66 mW
+     - 102.6 mW (estimate)
+   * - static drop, functional
+     - 0.301% VDD, 0.406% VSS
+     - 0.924% VDD, 1.059% VSS (estimate)
+   * - static drop, shift workload
+     - 6.44 mW, 0.139% VDD, 0.142% VSS
+     - 77.82 mW, 0.990% VDD, 1.077% VSS (estimate)
+   * - clock pin slew at TT
+     - within 60 ps
+     - 61.7 ps (fails)
+   * - mutants
+     - 29 of 30, 19 of 20
+     - 28 of 30, 20 of 20
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 99.1%, 99.3%
+
+Own checks of the grade
+-----------------------
+
+``make checks-fast`` and ``make check-floorplan-fast`` in the run. Flat
+timing's worst session figures are setup +15.0 ps (func, capture and bist at
+SS) and hold +6.2 ps (func, capture and bist at FF), with +10.3 ps of hold
+inside one tile. ``make handoff handoff-compare`` then built and compared the
+views of release 1.0, the ECO and the grade, and passed::
+
+    check-scan-tile: PASS, 4 chains of 909 to 910 flops, 2 inverting, every bit intact over 1166 shifts
+    check-scan-top: PASS, 32 chains of 1138 to 1141 flops, 22 inverting, every bit intact over 1397 shifts, two capture pulses in every group and none on the host clock
+    check-bist-top: PASS, March C- passed on all five SRAMs in 20477 core cycles, clear done 2042 cycles later, 16 slots read 0
+    check-fourstate: PASS, no control output unknown over 2481 core and 881 fabric cycles after reset, 103 reads
+    check-cells-tile: PASS, SLVT 3.7% of 19757 cells (at most 28%), hold buffers 4.76% of 3232.4 um2 in 1889 cells (under 8%)
+    check-cells-top: PASS, SLVT 3.9% of 192109 cells (at most 28%), hold buffers 5.23% of 30957.8 um2 in 20608 cells (under 8%)
+    check-chains-tile: PASS, 4 chains (4 wanted) of 909 to 910 flops, longest 0.11% over shortest (at most 5%), 0 broken, 0 scan flops off the chains
+    check-chains-top: PASS, 32 chains (32 wanted) of 1138 to 1141 flops, longest 0.26% over shortest (at most 5%), 0 broken, 0 scan flops off the chains
+    check-flat-timing: PASS, 8 sessions
+    check-fourstate-netlist: PASS, no control output unknown over 2481 core and 881 fabric cycles after reset, 103 reads
+    check-floorplan-fast: all checks passed (tile and top)
+
+Netlist runs with the layout's delays
+-------------------------------------
+
+``make sdf-checks-fast`` ran in another work tree on the grade's final
+databases of 1c49674 (top odb 45093091080f and SPEF 099601d69911, the same
+files as the release run's), with the BIST testbench at an 800-ps core clock
+(commit 66ae555 made the period a setting). Every run passed::
+
+    check-bist-top-sdf-slow: PASS, March C- passed on all five SRAMs in 20475 core cycles, clear done 2050 cycles later, 16 slots read 0, slow corner
+    check-bist-top-sdf-slow: PASS, 4512084 IOPATH, 654206 INTERCONNECT and 1556499 TIMINGCHECK rows applied from 1 file(s), no timing-check violation
+    check-bist-top-sdf-fast: PASS, March C- passed on all five SRAMs in 20463 core cycles, clear done 2050 cycles later, 16 slots read 0, fast corner
+    check-bist-top-sdf-fast: PASS, 4512272 IOPATH, 654206 INTERCONNECT and 1556499 TIMINGCHECK rows applied from 1 file(s), 1 timing-check violations waived at 1 synchronizer first stages
+    check-scan-top-sdf-slow: PASS, 32 chains of 1138 to 1141 flops as without delays, 22 inverting, every bit intact over 1397 shifts, two capture pulses in every group and none on the host clock, slow corner
+    check-scan-top-sdf-slow: PASS, 4512084 IOPATH, 654206 INTERCONNECT and 1556499 TIMINGCHECK rows applied from 1 file(s), no timing-check violation
+    check-scan-top-sdf-fast: PASS, 32 chains of 1138 to 1141 flops as without delays, 22 inverting, every bit intact over 1397 shifts, two capture pulses in every group and none on the host clock, fast corner
+    check-scan-top-sdf-fast: PASS, 4512272 IOPATH, 654206 INTERCONNECT and 1556499 TIMINGCHECK rows applied from 1 file(s), no timing-check violation
+
+The one waived violation is a setup check at ``u_host.u_request_sync.stage1``,
+the first stage of the host request synchronizer, which samples the fabric
+side at any phase. These runs were not repeated on the trial of the clock
+leaf change.
