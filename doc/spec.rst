@@ -667,8 +667,10 @@ reroutes can lead a wire of spine B round the full horizontal layers on M7,
 so the stage ends with slew rounds: the driver of each net whose slew is
 above 272 ps, or 250 ps on a held M7 wire, whose far end sign-off reads up
 to 26% slower, takes a cell of twice the strength, or a buffer halfway, and
-only those nets are routed again until none is left. Hold padding uses RVT
-delay cells and buffers alone. Scan flops,
+only those nets are routed again until none is left. Last, each clock leaf
+whose register pins are above 78 ps at SS, about 55 ps at the typical corner
+where the 60-ps limit applies, takes a driver of twice the strength. Hold
+padding uses RVT delay cells and buffers alone. Scan flops,
 clock gates and clock tree cells keep their released choice. The share of
 SLVT cells is expected under 10% in each level, against the 28% limit, which
 the cell check (``make check-cells-tile``, ``check-cells-top``) measures on

@@ -54,10 +54,20 @@ strength. On a trial build of that commit it changed the drivers of five
 leaves (BUFx8 to BUFx16f), the worst leaf with registers fell to 67 ps at SS, and the
 flow's final figures were setup +7.2 ps and hold +8.8 ps. The change is commit
 6d6a125. The sign-off command's timing group on that trial (``signoff run
-signoff/xpc_top_fast.toml --only timing``) had passed slack, electrical,
-corners and parasitics but not reached its clocks check when this record
-was written, and no make signoff has run at one commit with the change, so
-the grade is not signed off.
+signoff/xpc_top_fast.toml --only timing``) passed every item::
+
+    PASS  electrical   25 of 25 items passed
+    PASS  slack        72 of 72 items passed
+    PASS  clocks       26 of 26 items passed
+        slew/func/TT 58.959 ps (at most 60), u_ports.bundle_data[1952]$_DFF_P_/CLK; 0 of 7364 pins over
+    PASS  constrained  33 of 33 items passed
+    figures: setup_slack_ns=0.025327 hold_slack_ns=0.005731
+
+The trial's DEF was written by the script before its reroute steps became
+one procedure, and a second trial with the procedure gave the same final DEF
+(e138e7a4621c). The other checks, the own checks and the netlist runs were
+not repeated on it. No make signoff has run at one commit with the change,
+so the grade is not signed off.
 
 Grade figures
 -------------

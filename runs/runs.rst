@@ -385,7 +385,7 @@ um\ :sup:`2`. A dash means that the run did not measure the figure.
    * - grade, top with the clock leaf drivers in the last ECO, trial
      - 6d6a125
      - top
-     - final
+     - sign-off, --only timing, pass (clock pin 58.96 ps at TT)
      - +7.2 (flow)
      - 0
      - +8.8 (flow)

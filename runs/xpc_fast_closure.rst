@@ -241,4 +241,5 @@ sign-off's TT slew is about 0.71 times its SS slew on these pins. The last
 ECO now ends by giving each clock leaf whose register pins are above 78 ps
 at SS a driver of twice the strength, and routes those nets again. On a
 trial build it changed five leaves from BUFx8 to BUFx16f, with the flow's
-final setup at +7.2 ps and hold at +8.8 ps.
+final setup at +7.2 ps and hold at +8.8 ps, and sign-off's timing group
+passed with the worst clock pin at 58.96 ps at TT (6d6a125).

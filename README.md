@@ -32,10 +32,12 @@ passed on release 1.0, on the ECO and on the grade. xpc_top_fast failed one
 item: the clock pins of nine registers of the timestamp unit's first intake
 reach 61.7 ps of slew at TT against 60 ps. The grade's last ECO now gives
 the drivers of such clock leaves twice the strength (6d6a125), which brings
-the flow's worst leaf from 87.5 to 67 ps at SS on a trial build. The sign-off
-command has not judged that layout's clocks yet, no `make signoff` has run at
-one commit with the fix, and `signoff run --release` has passed on
-xpc_tile_fast alone. Both stand in signoff/pending.
+the flow's worst leaf from 87.5 to 67 ps at SS on a trial build. There the
+sign-off command's timing group (`--only timing`: slack, clocks, electrical,
+corners, parasitics, constrained, exceptions, sdc) passes, with the worst
+clock pin at 58.96 ps at TT and setup and hold as before. No `make signoff`
+has run at one commit with the fix, and `signoff run --release` has passed on
+xpc_tile_fast alone, so that run stands in signoff/pending.
 
 | configuration | verdict | run |
 |---|---|---|
@@ -54,7 +56,7 @@ unless the row names another run.
 | flat timing across the hierarchy, 8 sessions at 800 ps | >= 0 | setup +15.0 ps, hold +6.2 ps | make checks-fast |
 | static IR drop at 1.25x the heavier workload | 3% (1.2% per level at the simulated load) | tile 0.301% VDD and 0.406% VSS functional; top 0.924% VDD and 1.059% VSS functional; tile 0.139% VDD and 0.142% VSS shift; top 0.990% VDD and 1.077% VSS shift, the heavier, 1.35% at 1.25x (estimates) | tile and top sign-off; signoff/*_fast.shift_power.toml |
 | power, functional workload at 1.25 GHz | - | tile 5.66 mW; top 102.6 mW (estimate) | tile and top sign-off |
-| clock pin slew at TT | <= 60 ps | 61.7 ps at 1c49674 (9 pins over); the fix of 6d6a125 not yet judged | top sign-off |
+| clock pin slew at TT | <= 60 ps | 61.7 ps at 1c49674 (9 pins over); 58.96 ps with the fix of 6d6a125 | top sign-off; `--only timing` on a trial build of 6d6a125 |
 | slew at every pin | <= 0.32 ns | met | top sign-off |
 | hold buffers | < 8% of cell area | 5.23% of the top with its tiles (tile 4.76%) | make checks-fast (check-cells) |
 | SLVT cells | <= 28% | 3.9% of the top with its tiles (tile 3.7%) | make checks-fast (check-cells) |
@@ -198,7 +200,7 @@ Open and known weaknesses:
 - Release 1.2 is not signed off (signoff/pending): the grade's top failed
   the clock pin slew at TT in the release run of 1c49674, and the fix in the
   last ECO has been judged by the sign-off command's timing group on a trial
-  build only, not by a make signoff at one commit, after which
+  build only (58.96 ps), not by a make signoff at one commit, after which
   `signoff run --release` on xpc_top_fast is still to run.
 - Release 1.2: the grade top's mutant check keeps two survivors, the top
   chunk's carry flag of the bundle counter (as in release 1.1) and
