@@ -29,7 +29,7 @@ clean clone of 1c49674 (runs/release_1_2.rst) rebuilt every level, with both
 released digests unchanged (f9e4381c6568 and 512bda39cf7e). It gave SIGNOFF
 PASS on xpc_tile, xpc_top, xpc_top_eco and xpc_tile_fast, and every own check
 passed on release 1.0, on the ECO and on the grade. xpc_top_fast failed one
-item: the clock pins of nine registers of the timestamp unit's first intake
+item: the clock pins of nine registers of the first event intake and the log queue
 reach 61.7 ps of slew at TT against 60 ps. The grade's last ECO now gives
 the drivers of such clock leaves twice the strength (6d6a125), which brings
 the flow's worst leaf from 87.5 to 67 ps at SS on a trial build. There the
