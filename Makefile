@@ -25,9 +25,11 @@ xpc_top_BOX_LIBS = build/xpc_tile/views/xpc_tile_slow.lib
 
 # Content stamps. A stage's stamp holds its command and the digests of its
 # inputs and is rewritten only when these change, so that a stage runs again
-# when the content of an input changes and never on its date alone.
-stamp = @mkdir -p $(@D) && { printf '%s\n' '$(subst ','\'',$(2))' && sha256sum $(1); } > $@.new && \
-	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+# when the content of an input changes and never on its date alone. The new
+# stamp is written under the shell's process id, because the sign-off run's
+# makes side by side check the same stamps.
+stamp = @mkdir -p $(@D) && { printf '%s\n' '$(subst ','\'',$(2))' && sha256sum $(1); } > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 
 # synthesis and equivalence
 include tools/tools.mk
