@@ -405,8 +405,7 @@ Release 1.2
 odb 45093091080f, SPEF 099601d69911, the same files as in the release run of
 that commit), with the BIST testbench's core clock at 800 ps
 (``BIST_CORE_PERIOD_NS``, commit 66ae555). It took 1 h 33 min beside other
-runs. The runs were not made again on the trial of the clock leaf drivers,
-which changes five clock buffers of the top.
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +429,17 @@ which changes five clock buffers of the top.
 
 Each run applied every row of its file (4,512,084 IOPATH rows at SS and
 4,512,272 at FF, 654,206 INTERCONNECT and 1,556,499 TIMINGCHECK rows).
+
+The runs were made again on the layout with the clock leaf drivers of
+6d6a125, which changes five clock buffers of the top. ``make sdf-checks-fast``
+ran in a work tree at 1c71382 on final databases whose digests are those of
+that commit's release run (top DEF e138e7a4621c, odb 2c952c954cd2, SPEF
+e8a932fc854e). It took 1 h 45 min beside the release run. Every run passed
+with the same figures as on 1c49674, the same row counts, and the same one
+waived setup violation at ``u_host.u_request_sync.stage1`` in BIST at FF::
+
+    check-scan-top-sdf-slow: PASS, 4512084 IOPATH, 654206 INTERCONNECT and 1556499 TIMINGCHECK rows applied from 1 file(s), no timing-check violation
+    check-scan-top-sdf-fast: PASS, 4512272 IOPATH, 654206 INTERCONNECT and 1556499 TIMINGCHECK rows applied from 1 file(s), no timing-check violation
+    check-bist-top-sdf-slow: PASS, March C- passed on all five SRAMs in 20475 core cycles, clear done 2050 cycles later, 16 slots read 0, slow corner
+    check-bist-top-sdf-fast: PASS, March C- passed on all five SRAMs in 20463 core cycles, clear done 2050 cycles later, 16 slots read 0, fast corner
+    check-bist-top-sdf-fast: PASS, 4512272 IOPATH, 654206 INTERCONNECT and 1556499 TIMINGCHECK rows applied from 1 file(s), 1 timing-check violations waived at 1 synchronizer first stages

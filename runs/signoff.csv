@@ -76,7 +76,7 @@ xpc_top_fast,bench_evals_per_cycle,64
 xpc_top_fast,bench_events_per_cycle,2
 xpc_top_fast,bench_shift_end_ns,8382.28
 xpc_top_fast,bench_shift_filled_ns,4048.11
-xpc_top_fast,cell_area_um2,5098.52
+xpc_top_fast,cell_area_um2,5099.25
 xpc_top_fast,core_area_um2,72004.4
 xpc_top_fast,die_area_um2,72466.2
 xpc_top_fast,excepted_endpoints,7396
@@ -84,7 +84,7 @@ xpc_top_fast,exceptions,19
 xpc_top_fast,hold_slack_ns,0.005731
 xpc_top_fast,max_delays_ns,6.13668
 xpc_top_fast,period_ns,0.8
-xpc_top_fast,power_mw,102.6
+xpc_top_fast,power_mw,102.63
 xpc_top_fast,setup_slack_ns,0.025327
 xpc_top_fast,synth_cells,19277
 xpc_top_fast,timed_endpoints,77557
