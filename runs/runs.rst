@@ -392,3 +392,36 @@ um\ :sup:`2`. A dash means that the run did not measure the figure.
      - -
      - 0 router violations
      - 5,099.0 (top's own cells)
+   * - release 1.2, make signoff from a clean clone, second run
+       (runs/release_1_2.rst)
+     - 1c71382
+     - tile, top, ECO, grade tile, grade top
+     - sign-off; all five SIGNOFF PASS, the grade's own checks did not start
+       (two makes side by side on one stamp)
+     - grade top +25.3, grade tile +32.4
+     - 0
+     - grade top +5.7 (shift, FF), grade tile +9.9 (FF)
+     - 0
+     - pass
+     - 5,099.3 (grade top's own cells)
+   * - release 1.2, make signoff from a clean clone, release run
+       (runs/release_1_2.rst)
+     - 61e1629
+     - tile, top, ECO, grade tile, grade top
+     - sign-off; all five SIGNOFF PASS, every own check passed
+     - grade top +25.3, grade tile +32.4
+     - 0
+     - grade top +5.7 (shift, FF), grade tile +9.9 (FF)
+     - 0
+     - pass
+     - 5,099.3 (grade top's own cells)
+   * - release 1.2, release bars on the grade
+     - 61e1629
+     - grade tile, grade top
+     - ``signoff run --release``, SIGNOFF PASS on both
+     - grade top +25.3, grade tile +32.4
+     - 0
+     - grade top +5.7 (shift, FF), grade tile +9.9 (FF)
+     - 0
+     - pass
+     - 5,099.3 (grade top's own cells)

@@ -243,3 +243,5 @@ at SS a driver of twice the strength, and routes those nets again. On a
 trial build it changed five leaves from BUFx8 to BUFx16f, with the flow's
 final setup at +7.2 ps and hold at +8.8 ps, and sign-off's timing group
 passed with the worst clock pin at 58.96 ps at TT (6d6a125).
+The release run of 61e1629 confirmed it, with every check of the grade's top
+passing and the same worst pin.

@@ -65,7 +65,7 @@ Release 1.2
 -----------
 
 The maps in runs/ir/fast come from ``make ir-maps-fast`` in the release run of
-1c49674 (runs/release_1_2.rst), on build/signoff/xpc_tile_fast, xpc_top_fast,
+61e1629 (runs/release_1_2.rst), on build/signoff/xpc_tile_fast, xpc_top_fast,
 xpc_tile_fast-shift and xpc_top_fast-shift. The functional workload runs at
 1.25 GHz. Every figure is an estimate, as above.
 
@@ -89,7 +89,7 @@ xpc_tile_fast-shift and xpc_top_fast-shift. The functional workload runs at
      - 6.47 mV (0.924%) at u_tile0
      - 7.41 mV (1.059%) at u_tile4
    * - xpc_top_shift_VDD.png, xpc_top_shift_VSS.png
-     - 77.82 mW
+     - 77.83 mW
      - 6.93 mV (0.990%) at u_tile5
      - 7.54 mV (1.077%) at u_tile4
 

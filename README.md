@@ -10,53 +10,50 @@ records over AHB-Lite. Scan uses four staggered shift clocks, and March C-
 BIST covers all five SRAMs. Release 1.1 adds a host command that clears the
 statistics counters, made as an ECO on the routed top of release 1.0.
 Release 1.2 is a 1.25 GHz grade of release 1.1, laid out afresh in the same
-outline; it is not signed off yet.
+outline.
 
 ![floorplan of the top](runs/xpc_top_floorplan.png)
 
 ## Release 1.2
 
-Release 1.2 is the 1.25 GHz grade of release 1.1: the same RTL (release 1.0
-with eco/counter_clear.patch), synthesized at an 800-ps core clock and laid
-out from floorplan to GDS at both levels in the released outline, pins,
+Release 1.2 is the commit that adds the release bars' excerpts to
+runs/excerpts; its design, flow and scripts are those of 61e1629. It is the
+1.25 GHz grade of release 1.1: the same RTL (release 1.0 with
+eco/counter_clear.patch), synthesized at an 800-ps core clock and laid out
+from floorplan to GDS at both levels in the released outline, pins,
 bumps and grid, with constraints in constraints/fast and make rules in
 flow/fast.mk (doc/spec.rst, The 1.25 GHz grade; runs/xpc_fast_closure.rst;
 runs/xpc_top_fast_routed.png). The plan was reviewed before the layout work
 (cases G1 to G11 in doc/design_review.rst). No RTL change was needed.
 
-**The grade is not signed off.** `make signoff SIGNOFF_FLAGS=--record` from a
-clean clone of 1c49674 (runs/release_1_2.rst) rebuilt every level, with both
-released digests unchanged (f9e4381c6568 and 512bda39cf7e). It gave SIGNOFF
-PASS on xpc_tile, xpc_top, xpc_top_eco and xpc_tile_fast, and every own check
-passed on release 1.0, on the ECO and on the grade. xpc_top_fast failed one
-item: the clock pins of nine registers of the first event intake and the log queue
-reach 61.7 ps of slew at TT against 60 ps. The grade's last ECO now gives
-the drivers of such clock leaves twice the strength (6d6a125), which brings
-the flow's worst leaf from 87.5 to 67 ps at SS on a trial build. There the
-sign-off command's timing group (`--only timing`: slack, clocks, electrical,
-corners, parasitics, constrained, exceptions, sdc) passes, with the worst
-clock pin at 58.96 ps at TT and setup and hold as before. No `make signoff`
-has run at one commit with the fix, and `signoff run --release` has passed on
-xpc_tile_fast alone, so that run stands in signoff/pending.
+The grade is signed off. `make signoff SIGNOFF_FLAGS=--record` from a clean
+clone of 61e1629 (runs/release_1_2.rst) rebuilt every level, with both
+released digests unchanged (f9e4381c6568 and 512bda39cf7e), and gave SIGNOFF
+PASS on all five configurations. Every own check passed on release 1.0, on
+the ECO and on the grade, and the drop maps and hand-off views were built
+and compared. `signoff run --release` passed on xpc_tile_fast and
+xpc_top_fast. The grade's last ECO gives clock leaves whose register pins
+are slow at SS a driver of twice the strength (6d6a125), after the run of
+1c49674 had failed the clock pin slew at TT (61.7 ps against 60 ps).
 
 | configuration | verdict | run |
 |---|---|---|
-| xpc_tile, xpc_top, xpc_top_eco | SIGNOFF PASS | make signoff from 1c49674 |
-| xpc_tile_fast | SIGNOFF PASS; `signoff run --release` in the work tree at c62dae4: SIGNOFF PASS, 28 checks with the record | make signoff from 1c49674 |
-| xpc_top_fast | SIGNOFF FAIL: clocks, 61.7 ps at TT (at most 60) on 9 clock pins | make signoff from 1c49674 |
-| own checks of release 1.0, the ECO and the grade | every step passed | make signoff from 1c49674 |
+| xpc_tile, xpc_top, xpc_top_eco | SIGNOFF PASS | make signoff from 61e1629 |
+| xpc_tile_fast | SIGNOFF PASS; `signoff run --release`: SIGNOFF PASS, 28 checks with the record | make signoff from 61e1629; release bars in a clone of 61e1629 |
+| xpc_top_fast | SIGNOFF PASS; `signoff run --release`: SIGNOFF PASS, 30 checks with the record | make signoff from 61e1629; release bars in a clone of 61e1629 |
+| own checks of release 1.0, the ECO and the grade | every step passed | make signoff from 61e1629 |
 
-Targets of the grade. Figures are from the make signoff run of 1c49674
+Targets of the grade. Figures are from the make signoff run of 61e1629
 unless the row names another run.
 
 | target | specification | grade | run |
 |---|---|---|---|
 | setup, every mode, SS with 5% OCV, 800 ps | >= 0 | tile +32.4 ps; top +25.3 ps (func, capture, bist) | tile and top sign-off |
 | hold, every mode, SS and FF | >= 0 | tile +9.9 ps (FF); top +5.7 ps (shift, FF); +10.3 ps inside each tile in the hierarchy | tile and top sign-off; make checks-fast (flat timing) |
-| flat timing across the hierarchy, 8 sessions at 800 ps | >= 0 | setup +15.0 ps, hold +6.2 ps | make checks-fast |
+| flat timing across the hierarchy, 8 sessions at 800 ps | >= 0 | setup +15.1 ps, hold +6.3 ps | make checks-fast |
 | static IR drop at 1.25x the heavier workload | 3% (1.2% per level at the simulated load) | tile 0.301% VDD and 0.406% VSS functional; top 0.924% VDD and 1.059% VSS functional; tile 0.139% VDD and 0.142% VSS shift; top 0.990% VDD and 1.077% VSS shift, the heavier, 1.35% at 1.25x (estimates) | tile and top sign-off; signoff/*_fast.shift_power.toml |
 | power, functional workload at 1.25 GHz | - | tile 5.66 mW; top 102.6 mW (estimate) | tile and top sign-off |
-| clock pin slew at TT | <= 60 ps | 61.7 ps at 1c49674 (9 pins over); 58.96 ps with the fix of 6d6a125 | top sign-off; `--only timing` on a trial build of 6d6a125 |
+| clock pin slew at TT | <= 60 ps | 58.96 ps (61.7 ps in the run of 1c49674, before the clock leaf drivers) | top sign-off |
 | slew at every pin | <= 0.32 ns | met | top sign-off |
 | hold buffers | < 8% of cell area | 5.23% of the top with its tiles (tile 4.76%) | make checks-fast (check-cells) |
 | SLVT cells | <= 28% | 3.9% of the top with its tiles (tile 3.7%) | make checks-fast (check-cells) |
@@ -64,7 +61,7 @@ unless the row names another run.
 | outline and pins | as released | die 380.70 x 190.35 um, tile 126.414 x 42.930 um, pins and order as released | make check-floorplan-fast, goals |
 | top channels | <= 12 um | at most 11.89 um | make check-floorplan-fast |
 | scan chains | 32, balanced within 5% | 32 chains of 1,138 to 1,141 flops (0.26%) | make checks-fast (check-chains) |
-| scan shift and BIST with the layout's delays, SS and FF | pass | pass, BIST at an 800-ps core clock; one violation waived at a synchronizer's first stage (BIST at FF) | make sdf-checks-fast on the layout of 1c49674 |
+| scan shift and BIST with the layout's delays, SS and FF | pass | pass, BIST at an 800-ps core clock; one violation waived at a synchronizer's first stage (BIST at FF) | make sdf-checks-fast at 1c71382, on databases with this run's digests |
 | evaluations per cycle | 64 | 64 | bench test=workload at 0.8 ns |
 | events absorbed per cycle | 2 | 2.00 | bench test=saturation at 0.8 ns |
 | mutants caught | 85% of 30, 70% of 20 | top 28 of 30 and 20 of 20; tile 29 of 30 and 19 of 20 | top and tile sign-off |
@@ -197,11 +194,6 @@ Open and known weaknesses:
   carry flag of the 26-bit bundle counter), the bench takes 42 to 46 s on a
   loaded machine against the 40 s aim, and the ECO's hand-off passed only
   after the fix of a88c169, outside the make signoff run.
-- Release 1.2 is not signed off (signoff/pending): the grade's top failed
-  the clock pin slew at TT in the release run of 1c49674, and the fix in the
-  last ECO has been judged by the sign-off command's timing group on a trial
-  build only (58.96 ps), not by a make signoff at one commit, after which
-  `signoff run --release` on xpc_top_fast is still to run.
 - Release 1.2: the grade top's mutant check keeps two survivors, the top
   chunk's carry flag of the bundle counter (as in release 1.1) and
   `u_log_queue.host_issued` inverted in `host_issued | host_read`, which the
@@ -209,6 +201,10 @@ Open and known weaknesses:
   shift at FF. The grade's slew rounds aim at 85% of the limit, and at 250 ps
   on held M7 wires, because sign-off reads those up to 26% slower than the
   flow. The grade's flow reads the released shift constraints in its stages.
+- Release 1.2: the netlist runs with the layout's delays are not part of
+  make signoff. They ran at 1c71382 on final databases with the digests of
+  the release run. The release bars ran on the build of the run of 1c71382,
+  whose design inputs are those of 61e1629.
 - CI checks the grade's lock and sources and its tile through global
   placement with the early sign-off; the grade's top is not run in CI.
 
