@@ -99,3 +99,9 @@ eqcheck-tile-placed: $(BUILD)/xpc_tile/equiv_placed/pass
 # tool-neutral name for CI
 .PHONY: equivalence-tile-placed
 equivalence-tile-placed: eqcheck-tile-placed
+
+# A change for the spares of a routed layout, synthesized onto their kinds.
+# $(1) top module, $(2) source, $(3) output folder, $(4) cell kinds, $(5)
+# constraints
+eco_delta_command = $(SYNTH) tools/eco_delta.tcl top $(1) rtl "$(2)" out $(3) sdc $(5) \
+	cell_libs "$(foreach lib,$(SYNTH_LIBS),$(if $(findstring _RVT_SS_,$(lib)),$(lib)))" kinds "$(4)"
