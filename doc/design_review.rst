@@ -28,6 +28,21 @@ the same faults and added G7 to G11. The cases that held were the R and E stages
 about 141 ps against the 80 ps needed), the counters, both workloads' drops
 with 28% SLVT, the tile's outputs (+74 ps), the hold buffer share (4.98%),
 the host crossing bounds, the capture controller and the X-alarm outputs.
+The plan of release 1.3 (doc/spec.rst, Spare cells and the metal-only ECO)
+was reviewed before its layout from the requirements, the specification
+and the plan alone, with a spare too far from its change for the 800-ps
+period, a tie cell shared by a spare that the ECO uses, a flag set and
+cleared in one cycle, a spare flop in a chain, the read data register's
+states, the held layers, the groups' area and counts, and hold on the new
+short paths worked through it. It added P1 to P10. The cases that held were
+the groups' area (1.677 um\ :sup:`2` a group, 0.81% of the tile's cell
+area, 0.51 points of its core), setup on the new paths (about 165 ps against
+730 ps), chain balance (4.9% if all 56 spares joined one chain), hold at the
+shift groups' boundaries, a used flop's capture, a tied spare flop in
+capture and in the four-state run, the counter clear against the flags in
+one cycle (an event of cycle *A* - 1 is counted at *A* + 5 and cleared at
+*A* + 6, one of cycle *A* is counted at *A* + 6 and setting wins) and the
+shift drop with the spare flops (1.076% against 1.2%).
 The table keeps each case, its severity, the fix, and the test or run that
 covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
 
@@ -421,3 +436,104 @@ covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
      - The first synthesis at 800 ps (+4.4 ps estimated, worst path at the
        timestamp write data) is read for this path in the run record.
      - top sign-off of the grade, slack in func at SS
+   * - P1
+     - Hold at FF on the change's shortest paths, a flag flop through one
+       gate to a D pin, about 21 ps of data delay against 8 ps of
+       uncertainty, a leaf skew of up to 30 ps and the hold time. A group
+       has one buffer and two inverters to pad with.
+     - serious
+     - The ECO's database is timed before sign-off on every path through a
+       used spare. The flow reads at least 28.8 ps of hold on them, so no
+       padding is needed, and the plan says that a path short of hold would
+       take spare buffers of nearby groups, counted in the plan's nets.
+     - ECO sign-off, slack in every mode at SS and FF; the path listing in
+       runs/xpc_metal_eco.rst
+   * - P2
+     - The OR at the read data's D pins adds two gate levels and a detour
+       to the spares to base paths that carry the read mux.
+     - serious
+     - Seen on the first route: the D pin of ``read_data[10]`` went from
+       154 ps to -7.7 ps at SS, since the OR's nearest spares stand 25 um
+       from the driver. The flags now join an OR input with time to spare
+       (doc/spec.rst, The status flags), which leaves 26.7 ps.
+     - ECO sign-off, slack at SS in func, capture and BIST; flat timing at
+       800 ps on the ECO
+   * - P3
+     - A spare can be near in a straight line and far by route around the
+       banks, whose M1 to M4 are blocked, and an x1 gate reaches the slew
+       aim at about 40 to 50 um of wire.
+     - serious
+     - The mapping fails on a spare more than 60 um from the centre of its
+       pins and reports the farthest pin of every cell. Every used spare
+       stands within 50 um, in the bank channel or the strip beside the
+       host, where no bank lies between. Sign-off's slew check covers the
+       routed result.
+     - the mapping report (build/metal/xpc_top/plan/mapping.txt); ECO
+       sign-off, electrical
+   * - P4
+     - The base nets that the change reads or takes over may lie on M5 to M7,
+       whose wires a reroute would take up, which breaks the held layers.
+     - serious
+     - Seen: 8 of the register outputs and both OR-input nets run on M5 to
+       M7. A base net that only gains pins keeps its wires and gets
+       branches. Registers routed high are taken after an inverter they
+       drive, or copied on a spare flop from their D net. The two OR-input
+       nets lie on M5 and M6, so the ECO holds M7 and above, and the mapping
+       fails if a changed net lies on a held layer.
+     - ECO sign-off, frozen (layers V6 to M9); eco/metal/frozen.toml, which
+       the rebuilt check compares
+   * - P5
+     - The read term reads only select bit 0 and does not read the word
+       address, so it is exact only if the select is one-hot with bit 0 for
+       STATUS.
+     - minor
+     - The register value is an OR of each register's bits ANDed with its
+       select bit, so an OR of one more term is exact for any select value
+       and any address. The equivalence checks pair the flag and copy flops
+       with the patched RTL's registers.
+     - ECO sign-off, equiv and rtl; bench reads of every register with both
+       flags set
+   * - P6
+     - A tie net holds 29 pins, not about 25, and is held from repair; the
+       plan's net count counted the D pins' nets twice and left out the
+       spare flops' QN nets; a fully used group leaves its tie cell alone.
+     - minor
+     - The plan gives 29 pins and the mapping's count (63 nets for 35
+       spares), and says what a fully used group leaves. The tie nets pass
+       sign-off's electrical check at both levels.
+     - base sign-off, electrical; ECO sign-off, frozen (nets_rerouted at
+       most 63)
+   * - P7
+     - "Set by every check event not logged" and "every event that
+       SNAP_OVERFLOW counts" disagree for a check event dropped before the
+       log queue, at a tile queue, a holding register, a clear or BIST.
+     - minor
+     - doc/interface.rst says that STATUS[11] is set by refusals of the log
+       queue and a full log alone, and that a check event dropped earlier
+       sets STATUS[10] alone.
+     - bench: a check event dropped at a tile queue with the log free,
+       [10] = 1 and [11] = 0
+   * - P8
+     - The fabric reset row said the flags always keep their value, but a
+       CONTROL[4] write that ends with ERROR because of a fabric reset may
+       have acted.
+     - minor
+     - The row allows both outcomes, each with the flags consistent with
+       the counts.
+     - bench: fabric reset during a CONTROL[4] write
+   * - P9
+     - The spare flops are fixed but not held, so a repair after the tree
+       could resize them.
+     - minor
+     - The spare count fails on any spare that is not of its group's kind
+       or not fixed, at the end of each level.
+     - ``make checks-spare``, ``checks-metal`` (check-spares-tile,
+       check-spares-top)
+   * - P10
+     - Each chain grows by five or six flops, so 24 or more of the 32 chains
+       change their polarity against release 1.2.
+     - minor
+     - The scan shift test measures each chain's length and polarity, and
+       doc/integration.rst tells the tester to take them from the base's
+       netlist.
+     - ``make checks-spare``, ``checks-metal`` (check-scan-top)

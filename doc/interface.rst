@@ -294,7 +294,7 @@ Address map
    * - 0x00004
      - STATUS
      - R
-     - [0] clear busy, [1] BIST busy, [2] BIST done, [3] BIST failed, [8:4] failed SRAM (banks 0 to 3, log), [9] log full
+     - [0] clear busy, [1] BIST busy, [2] BIST done, [3] BIST failed, [8:4] failed SRAM (banks 0 to 3, log), [9] log full, [10] events dropped and [11] check events not logged (both from the metal-only ECO of release 1.3, 0 before)
    * - 0x00008
      - CONTROL
      - W
@@ -432,6 +432,77 @@ their contents, and a clear or BIST in progress goes on.
    * - a count that has wrapped
      - The snapshot holds the count modulo 2^32. The new interval starts from
        the command's cycle with nothing carried over from the old count.
+
+Sticky flags
+~~~~~~~~~~~~
+
+The metal-only ECO of release 1.3 adds two flags to STATUS, so that one read
+tells whether any event was lost in the running interval without a
+snapshot. STATUS[10] is set by every dropped event, that is, every event that
+SNAP_DROPPED counts. STATUS[11] is set by every check event that the log
+queue refuses or that finds the log full, that is, every event that
+SNAP_OVERFLOW counts. A check event that is dropped before it reaches the
+log queue (at a tile queue, a holding register, by a clear or by BIST) sets
+STATUS[10] alone. Each flag is cleared by the counter
+clear, CONTROL[4], and by a core reset, and by nothing else. In the layouts of
+releases 1.0 to 1.2 and in the base of release 1.3 both bits read 0.
+
+Each event is placed in a cycle *c* by the interval table above: a drop at a
+holding register, by a clear or by BIST in cycle *c*, a tile-queue drop in
+cycle *c* - 1, and a check event not logged when it is offered to the log
+queue in phase-1 cycle *c*. Such an event is counted at edge *c* + 6, and its
+flag is 1 from that edge on. A counter clear that acts at edge *A* clears
+both flags at edge *A* + 6, the edge at which its counts restart, and the
+events of cycle *A*, the first of the new interval, set them at that same
+edge. Setting wins over clearing at that edge, so each flag is 1 after edge
+*A* + 6 exactly when an event of cycle *A* set it.
+
+A STATUS read samples the register at edge *A* - 1 of its own transfer, the
+fourth core edge after the host side raises its request, where *A* is the
+edge at which a command written in its place would act. The flags that it
+returns are those after edge *A* - 2: a flag reads 1 when an event of its kind
+was placed in a cycle *c* with *c* + 6 <= *A* - 2, at or after the cycle of the
+last counter clear whose edge *A*\ :sub:`clear` + 6 also lies at or before
+*A* - 2, and after the last core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - a flag meets
+     - outcome
+   * - a counter clear
+     - Cleared at edge *A* + 6. An event of cycle *A* - 1 or earlier belongs
+       to the old interval and leaves the flag 0, and one of cycle *A* sets it
+       again at the same edge.
+   * - a snapshot
+     - No effect. The snapshot registers and the flags are independent, and a
+       write of 0x08 leaves both flags as they were.
+   * - a snapshot and a counter clear in one write (0x18)
+     - As a counter clear alone.
+   * - a timestamp clear
+     - Events dropped because of the clear set STATUS[10]. The clear does not
+       clear either flag.
+   * - BIST
+     - The events dropped when BIST starts and while it runs set STATUS[10].
+       BIST does not clear either flag.
+   * - a log reset
+     - Events discarded without being counted set nothing. Events refused in
+       the reset's cycle set STATUS[11]. The reset does not clear either flag.
+   * - a core reset
+     - Both flags read 0 after the reset, and only events counted after it,
+       those that the counts of the first interval hold, set them. A STATUS
+       read during the host side's copy of the reset gets ERROR, as every
+       core-domain read does.
+   * - a fabric reset alone
+     - No effect. The flags keep their value and the next STATUS read after
+       the reset returns them. A write of CONTROL[4] that ends with ERROR
+       because of the fabric reset may or may not have acted, as stated under
+       Counter intervals, so the flags are then either kept or cleared with
+       the counts.
+   * - a STATUS read and a setting event
+     - The read returns the flag after edge *A* - 2, so an event counted at
+       edge *A* - 1 or later is seen by the next read.
 
 A HI read returns the latch of the last LO read of the same kind (log or
 timestamp), also during a clear or BIST, and 0 after a core reset. An address

@@ -728,3 +728,235 @@ routes pads what remains, to the released margins (tile 15 and 10 ps, top
 in release 1.0, against the 8% limit, and 7.37% of the top's own, most of
 it at the instruction inputs. The shift-mode hold at group boundaries keeps its
 833-ps margin, since the shift clocks are unchanged.
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+Release 1.3 gives the 1.25 GHz grade spare cells at both levels, so that a
+small functional change can be made in metal alone, and makes one such
+change on its routed top. The base keeps the function and the netlists of
+release 1.2 and is laid out afresh from the grade's synthesis to GDS with the
+grade's scripts, constraints and outline, first the tile and then the top
+with eight copies of the base's tile. Its settings (flow/settings/spare)
+extend the grade's by the spare stage, flow/spares.tcl, which runs between the
+scan stage (the top's register stage) and the placement.
+
+Spare groups
+~~~~~~~~~~~~
+
+Spares come in groups. Each group holds a tie cell, thirteen gates and a scan
+flop, in one row of about 6.2 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - serves
+   * - NAND2x1, NOR2x1
+     - 3 each
+     - decode and any logic; a change synthesized onto the group's kinds
+       alone takes these most
+   * - INVx2
+     - 2
+     - polarity, since the scan flop has only an inverting output
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - set and clear terms, a mux leg
+   * - AOI22x1
+     - 1
+     - a two-input mux, as in the read data and select paths
+   * - XNOR2x1
+     - 1
+     - a counter bit or a compare
+   * - BUFx2
+     - 1
+     - drive on a longer new net, or hold delay on a short path
+   * - SDFHx1
+     - 1
+     - a new register
+   * - TIELOx1
+     - 1
+     - holds every gate input and the flop's D pin low
+
+Release 1.1 is the only change the block has seen. Its ECO took 9 new
+registers and 614 cells, but those were whole resynthesized cones. Written
+directly as the gates that the change needs, a clear of three 32-bit counts
+takes about 100 two-input gates. The top therefore gets 40 groups (40 flops,
+520 gates), which hold a change with four times that ECO's registers and
+about five times its direct gate count. The change of this release takes 4
+flops and 31 gates. The tile has had no change, so its 16 groups (16 flops,
+208 gates) are sized at about 1% of its cells. At the top, about half of the groups
+stand in the port strips and spines by the weights, so about 20 flops and
+260 gates stand near the host and counter logic, about twice release 1.1's
+registers.
+
+Before the spare stage places anything it runs a global placement, which
+shows where the level's logic stands. The core is cut into bins (16 um in the
+tile, 20 um at the top) and each cell adds its weight to its bin. A register
+of the modules where changes have come weighs four, every other cell one. At
+the top these are the host registers, the AHB-Lite slave and the counters
+(``u_host``, ``u_ahb``, ``u_responder``, ``u_counters``). In the tile they are
+the event queue and the cycle counter. Groups are shared out over the bins
+by weight, largest remainder first, with at most two in a bin. A group stands
+at the centre of weight of its bin, the second of a bin two rows higher. After
+legalization every spare is fixed in place. The placement that follows then
+works around them, and the flops join the chains.
+
+Each group's tie cell drives every input of its gates and the D pin of its
+flop on one net of 29 pins, and the gate outputs stay open. The gates, tie cells and tie
+nets are held, so no repair resizes, buffers or uses them. The flops are
+fixed but not held, because the tree builder refuses a held sink, and the
+spare count (scripts/check_spares.py) finds every spare at each level's end
+of its group's kind and fixed. Each spare
+flop is on the clock net of an ungated register of its level (the tile's
+``clk``, and at the top the group-0 core clock of the counters), so the tree
+builder gives it a leaf like any register, and an ECO that uses it changes no
+clock net. A used gate leaves its group's tie net, which is then routed
+again, while the rest of the group stays tied. A group whose every cell is
+used leaves its tie cell on a net of one pin. The ECO's plan counts that net
+among the changed ones.
+
+The spare flops stand in the scan chains. They exist before the chains are
+stitched, so the chains take them by location like any other flop, and a
+flop that an ECO uses is then already scanned and keeps its chain, with its
+SI, SE and QN as they were. An ECO only adds loads to its QN. A spare flop
+outside the chains would give an ECO register that capture cannot observe, or
+an edit of a chain in metal. The 16 tile flops add four to each of the tile's
+quarter chains, and the 40 top flops add one or two to each chain's share of
+the top, so the chains stay balanced by construction. Every chain grows by
+five or six flops against release 1.2, and since each flop inverts, a chain
+with an odd growth changes its polarity. The scan shift test measures each
+chain's length and polarity by shifting, through the spares as through
+every flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - area (um\ :sup:`2`)
+     - share of cell area
+   * - tile
+     - 16
+     - 240
+     - 26.8
+     - 0.8%
+   * - top
+     - 40
+     - 600
+     - 67.1
+     - 1.3% of the top's own
+
+The tile's floorplan still sizes its core at 52% from the scan netlist and
+the taps. The spares come after it and add 0.5 points to the placed
+utilization. Their leakage at the typical corner is under 0.1 uW at each
+level (RVT, about 0.1 nW a gate), and their tie nets never switch, so they
+leave power and drop unchanged. Each group adds a net of about 25 pins over
+6 um, on M1 and M2, which the global route of each level reads.
+
+The status flags
+~~~~~~~~~~~~~~~~
+
+The change adds STATUS[10] and STATUS[11] (doc/interface.rst, Sticky flags).
+In the RTL, which the patch eco/status_flags.patch makes from release 1.1's
+sources, ``u_counters`` sets a flag with each nonzero increment of the drop
+or overflow count and clears it at the edge where the count restarts, and
+``u_host`` reads the flags into STATUS. In the base's layout the change is
+written at the nets that it reads and the pins that it drives
+(eco/metal/status_flags_delta.v), which eco/metal/connections.txt names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delta input or output
+     - base net
+   * - drop and overflow increments
+     - QN of ``u_counters.dropped_last[7:0]`` and ``overflow_last[2:0]``
+   * - restart of the counts
+     - the D net of ``u_counters.clear_events[4]``, into a copy of that
+       register
+   * - core reset of the counts
+     - ``event_rst_n``, after an inverter that its QN drives
+   * - STATUS read in the decode state
+     - ``regs_rst_n``, ``u_host.is_log`` and ``u_host.register_select[0]``
+       after inverters or buffers, QN of ``u_host.state[1:0]`` and
+       ``u_host.write``, and the D net of ``u_host.is_ts`` into a copy of
+       that register
+   * - read data of bits 10 and 11
+     - an OR input of each bit's next value, which the delta takes and
+       drives anew
+
+A register whose output net the base routes above M4 is taken after an
+inverter or buffer that it drives where that net stays on M1 to M4, and
+where none does (``clear_events[4]`` and ``is_ts``) the change keeps a copy
+of the register on a spare flop, loaded from the register's own D net. A
+copy has the same next value as its register in every state, so the two
+agree from reset on.
+
+The read data register loads the register value in the decode state of a
+register read, as the OR of the selected registers' bits, each ANDed with
+its select bit. The flags enter bits 10 and 11 under a term that is true
+exactly in that state with select bit 0 set (reset released, no write,
+neither timestamp nor log region). Since the value is an OR of terms, the
+new term ORs into it whatever the other select bits and the word address
+hold, and in every other state the term is 0 and the bit keeps the base's
+next value. The base's D pins of the two bits have 154 and 140 ps of setup
+slack at SS, and a spare OR at the D pin took the first to -7.7 ps, since
+its driver stands 25 um from the nearest spares. The flags therefore join
+an earlier OR input with time to spare. Bit 10 takes the B input of the AO21
+whose output is the pure OR input C of the bit's AO221, 189 ps of slack in
+the base. Bit 11 takes the A1 input of the AO32 before its D pin (140 ps),
+whose A2 and A3 are a select that the term implies, so that the AND with it
+passes the term unchanged.
+
+Synthesis maps the delta with every cell barred but the group's kinds
+(tools/eco_delta.tcl), with its read inputs timed late
+(eco/metal/status_flags_delta.sdc). It gives 31 gates (4 AOI21, 10 INV, 11
+NAND2, 6 NOR2) and 4 flops, the two flags and the two copies. The ECO maps
+each cell onto the nearest free spare of its kind, measured from the centre
+of the pins that it connects, and fails if that spare lies more than 60 um
+away. It connects them, disconnects their inputs from the tie nets, and
+routes only the changed nets. It adds, removes, moves and resizes no cell.
+The changed nets are the delta's new nets, the base nets that it reads, the
+two OR-input nets that it takes over, the QN nets of the spare flops, which
+gain loads, and the tie net of every group that it uses. A base net that
+only gains pins keeps its wires and gets new branches. The mapping
+(eco/metal/map_spares.py) writes the edits, the list of changed nets and the
+ECO's [frozen] table before the route, 63 nets for 35 spares in groups 0, 1,
+2, 15, 16 and 17.
+
+The changed nets are routed on M1 to M6 in a session that holds every other
+net as fixed wiring, and their routes are spliced into the patched layout.
+The two OR-input nets that the change takes over run on M5 and M6 in the
+base, so those layers change. M7, its vias to M6 and the power layers M8 and
+M9 are held, so the ECO's configuration holds V6, M7, V7, M8, V8 and M9. The
+mapping fails if a changed net of the base lies on a held layer.
+
+The new paths are register to register inside the core clock, within about
+50 um. On the ECO's routed database the flow reads at least 26.7 ps of setup
+slack at SS on every path through a used spare (the OR into bit 10) and at
+least 28.8 ps of hold, so no spare buffer is needed for hold. No timing
+exception is added.
+
+From the grade's sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base also takes up what the sign-off of release 1.2 left.
+
+* Parasitics. Sign-off's extraction reads held M7 wires up to 26% slower than
+  the flow's. runs/xpc_fast_parasitics.rst correlates the two extractions of
+  the grade's routed top layer by layer, and the base's settings take the
+  result. The last ECO's slew aims are then set from the residual error.
+* Clock pins. The grade met the 60-ps limit at TT only after its leaf drivers
+  were doubled. The base's tree uses leaves of at most 24 registers within
+  30 um (flow/settings/spare/xpc_top.tcl), read at SS against the TT limit,
+  and the last ECO's leaf step repairs only what remains.
+* Timing views. The clock-to-output arcs of the views leave out the 5%
+  derate. Either the base's views carry it or doc/integration.rst says what
+  the chip must add.
+* The mutant survivor ``u_log_queue.host_issued`` inverted in ``host_issued |
+  host_read`` gets a test in the ECO's patched bench.
+* The netlist runs with the layout's delays (scan and BIST, SS and FF) run
+  inside make signoff for the base and the ECO.
