@@ -1,0 +1,48 @@
+# The base of release 1.3 is the 1.25 GHz grade with spare cells. It keeps
+# the grade's settings and netlist, reads the base's own tile, and places
+# spare groups between the register stage and the placement, in a build
+# folder of its own.
+source flow/settings/fast/xpc_top.tcl
+
+set tile_views build/spare/xpc_tile/views
+set macro_lefs [list \
+    $platform/lef/fakeram7_2048x39.lef \
+    $platform/lef/fakeram_256x64.lef \
+    $tile_views/xpc_tile.lef]
+set macro_libs [list \
+    $platform/lib/NLDM/fakeram7_2048x39.lib \
+    $platform/lib/NLDM/fakeram_256x64.lib \
+    $tile_views/xpc_tile_slow.lib]
+set place_from spares
+
+# spare cells
+# Forty groups of thirteen gates and a flop, about 1.7% of the top's own
+# cells. The host and counter registers weigh four times as much as the
+# others in placing the groups, since the changes of this block have come
+# there.
+set spare_from registers
+set spare_groups 40
+set spare_bin 20.0
+set spare_bin_groups 2
+set spare_weighted {u_host.* u_ahb.* u_responder.* u_counters.*}
+set spare_weight 4.0
+set spare_kinds {
+    INVx2_ASAP7_75t_R 2
+    BUFx2_ASAP7_75t_R 1
+    NAND2x1_ASAP7_75t_R 3
+    NOR2x1_ASAP7_75t_R 3
+    AOI21x1_ASAP7_75t_R 1
+    OAI21x1_ASAP7_75t_R 1
+    AOI22x1_ASAP7_75t_R 1
+    XNOR2x1_ASAP7_75t_R 1
+}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_clock_register {u_counters.clear_late$_DFF_P_}
+
+# clock tree
+# Leaves of 33 registers on a BUFx8 reached 86.8 ps at SS (61.7 ps at the
+# typical corner, against 60) in the grade. Leaves of at most 24 registers
+# within 30 um keep them under the 78-ps aim at SS, and the last ECO's leaf
+# step repairs only what remains.
+set tree_skew {-max_skew 40 -useful_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 30}
