@@ -56,40 +56,51 @@ all: synth equivalence $(FLOW_TARGETS)
 include scripts/checks.mk
 include eco/eco.mk
 include flow/fast.mk
+include flow/spare.mk
+include eco/metal/metal.mk
 
 # sign-off
 # Every level is built to GDS and judged by the sign-off command, each in
 # every mode, then the shift workload's power and drop and the project's own
-# checks run. Release 1.1, the ECO on the top of release 1.0, and release 1.2,
-# the 1.25 GHz grade, are built and judged in the same way. The steps run in
-# groups, each group side by side with its logs in SIGNOFF_LOGS, which are
-# printed when the group has ended. The tiles go first, since the tops' runs
-# read their verdicts and shift power. Every step runs, and the target fails
-# if any of them failed. SIGNOFF_FLAGS may add --record or --release to the
-# full runs. The hand-off views and the drop maps are made from the same runs.
+# checks run. Release 1.3, the base with spare cells and the metal-only ECO
+# on its top, is judged in full. The releases before it are rebuilt and, with
+# SIGNOFF_RELEASED=digests, judged by their final DEF digests alone, which
+# their release runs signed off; SIGNOFF_RELEASED=full judges them in full as
+# well. The steps run in groups, each group side by side with its logs in
+# SIGNOFF_LOGS, which are printed when the group has ended. The tiles go
+# first, since the tops' runs read their verdicts and shift power. Every step
+# runs, and the target fails if any of them failed. SIGNOFF_FLAGS may add
+# --record or --release to the full runs. The hand-off views and the drop
+# maps are made from the same runs.
 SIGNOFF_JOBS = 4
 SIGNOFF_FLAGS =
+SIGNOFF_RELEASED = digests
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
+signoff_full = "signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)"
+signoff_shift = "signoff run signoff/$(1).shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)"
+signoff_released = $(if $(filter full,$(SIGNOFF_RELEASED)),$(1))
 signoff_tiles = \
-	"signoff run signoff/xpc_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-	"signoff run signoff/xpc_tile_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)"
+	$(call signoff_released,$(call signoff_full,xpc_tile) $(call signoff_full,xpc_tile_fast)) \
+	$(call signoff_full,xpc_tile_spare)
 signoff_tile_shift = \
-	"signoff run signoff/xpc_tile.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)" \
-	"signoff run signoff/xpc_tile_fast.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)"
+	$(call signoff_released,$(call signoff_shift,xpc_tile) $(call signoff_shift,xpc_tile_fast)) \
+	$(call signoff_shift,xpc_tile_spare)
 signoff_tops = \
-	"signoff run signoff/xpc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-	"signoff run signoff/xpc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-	"signoff run signoff/xpc_top_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-	"$(MAKE) -k checks check-floorplan-tile check-floorplan-top" \
-	"$(MAKE) checks-eco" \
-	"$(MAKE) -k checks-fast check-floorplan-fast"
+	$(call signoff_released,$(call signoff_full,xpc_top) $(call signoff_full,xpc_top_eco) $(call signoff_full,xpc_top_fast) \
+		"$(MAKE) -k checks check-floorplan-tile check-floorplan-top" "$(MAKE) checks-eco" "$(MAKE) -k checks-fast check-floorplan-fast") \
+	$(call signoff_full,xpc_top_spare) \
+	$(call signoff_full,xpc_top_metal) \
+	"$(MAKE) -k checks-spare check-floorplan-spare" \
+	"$(MAKE) -k checks-metal"
 signoff_after = \
-	"signoff run signoff/xpc_top.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)" \
-	"signoff run signoff/xpc_top_eco.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)" \
-	"signoff run signoff/xpc_top_fast.shift_power.toml --only power,ir -j $(SIGNOFF_JOBS)" \
-	"$(MAKE) check-release-digests"
+	$(call signoff_released,$(call signoff_shift,xpc_top) $(call signoff_shift,xpc_top_eco) $(call signoff_shift,xpc_top_fast)) \
+	$(call signoff_shift,xpc_top_spare) \
+	$(call signoff_shift,xpc_top_metal) \
+	"$(MAKE) check-release-digests" \
+	"$(MAKE) -k sdf-checks-spare" \
+	"$(MAKE) -k sdf-checks-metal"
 signoff_views = \
-	"$(MAKE) ir-maps ir-maps-eco ir-maps-fast" \
+	"$(MAKE) $(call signoff_released,ir-maps ir-maps-eco ir-maps-fast) ir-maps-spare ir-maps-metal" \
 	"$(MAKE) handoff handoff-compare"
 
 # $(1) group name, $(2) its steps
@@ -99,7 +110,7 @@ signoff_group = number=0; for step in $(2); do number=$$((number + 1)); \
 		[ "$$(cat $(SIGNOFF_LOGS)/$(1)_$$number.status)" = 0 ] || failed=$$((failed + 1)); done
 
 .PHONY: signoff
-signoff: gds-tile views-tile gds-top gds-eco gds-fast
+signoff: gds-tile views-tile gds-top gds-eco gds-fast gds-spare gds-metal
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); failed=0; \
 	$(call signoff_group,tiles,$(signoff_tiles)); \
 	$(call signoff_group,tile_shift,$(signoff_tile_shift)); \
@@ -108,11 +119,15 @@ signoff: gds-tile views-tile gds-top gds-eco gds-fast
 	for step in $(signoff_views); do echo "=== $$step"; sh -c "$$step" || failed=$$((failed + 1)); done; \
 	if [ $$failed -gt 0 ]; then echo "signoff: $$failed step(s) failed"; exit 1; fi; echo "signoff: every step passed"
 
-# The final DEFs of release 1.0's top and of release 1.1's ECO, as their
-# release runs made them (runs/release.rst, runs/release_1_1.rst).
+# The final DEFs of release 1.0's tile and top, of release 1.1's ECO and of
+# release 1.2's tile and top, as their release runs made them
+# (runs/release.rst, runs/release_1_1.rst, runs/release_1_2.rst).
 RELEASE_DIGESTS = \
+	$(BUILD)/xpc_tile/final/xpc_tile.def:c8162c1c4e20c5eb861060f69abc3992189a93d75f6d8b0e334c86d16c5f75be \
 	$(BUILD)/xpc_top/final/xpc_top.def:f9e4381c656854abdbdf8dd58294b1daeb28c69aeb880aa4f58c63d26d4a5384 \
-	$(BUILD)/eco/xpc_top/final/xpc_top.def:512bda39cf7e12b7ad1c81a77307abcd1354fd915c091ae48e041f5da2ff7fbc
+	$(BUILD)/eco/xpc_top/final/xpc_top.def:512bda39cf7e12b7ad1c81a77307abcd1354fd915c091ae48e041f5da2ff7fbc \
+	$(BUILD)/fast/xpc_tile/final/xpc_tile.def:2f579889f2838fd8f3fdb79e446fc3142468056c6230be8e8001b135413a29cc \
+	$(BUILD)/fast/xpc_top/final/xpc_top.def:e138e7a4621c904c1f9cdbb9cb8b67043f01d879952291c9d40dfa1c0d785b66
 
 .PHONY: check-release-digests
 check-release-digests:

@@ -98,7 +98,7 @@ ECO_HANDOFF = 1
 
 .PHONY: handoff-eco
 handoff-eco: $(ECO_TILE)
-	$(MAKE) handoff handoff-compare BUILD=$(ECO_ROOT) HANDOFF_TOP_LEVEL=eco/xpc_top ECO_HANDOFF=0 FAST_HANDOFF=0
+	$(MAKE) handoff handoff-compare BUILD=$(ECO_ROOT) HANDOFF_TOP_LEVEL=eco/xpc_top ECO_HANDOFF=0 FAST_HANDOFF=0 SPARE_HANDOFF=0 METAL_HANDOFF=0
 
 ifeq ($(ECO_HANDOFF),1)
 handoff: handoff-eco

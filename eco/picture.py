@@ -58,6 +58,16 @@ def box(master, x, y, orientation, color, outline=None, least=0.0):
         painter.drawRect(pya.QRectF(left, top, size_x * scale, size_y * scale))
 
 
+# A metal-only ECO gives the mapping of its cells onto spares, whose used
+# cells are marked instead.
+used = set()
+if globals().get("mapping"):
+    with open(mapping) as listing:
+        for line in listing:
+            words = line.split()
+            if len(words) > 2 and words[2].startswith("spare_"):
+                used.add(words[2])
+
 # blocks, cells of the release, cells the ECO removed and added
 released = pya.QColor(70, 80, 100)
 for name, (master, x, y, orientation) in final.items():
@@ -71,6 +81,9 @@ for master, x, y, orientation in removed:
     box(master, x, y, orientation, pya.QColor(60, 200, 230), least=2.0)
 for master, x, y, orientation in added:
     box(master, x, y, orientation, pya.QColor(255, 150, 30), least=2.0)
+for name, (master, x, y, orientation) in final.items():
+    if name.startswith("spare_"):
+        box(master, x, y, orientation, pya.QColor(255, 230, 40) if name in used else pya.QColor(150, 110, 200), least=2.0)
 painter.setPen(pya.QColor(160, 160, 160))
 painter.drawRect(pya.QRectF(0, band, width - 1, height - 1))
 
@@ -78,7 +91,12 @@ painter.setPen(pya.QColor(230, 230, 230))
 font = pya.QFont("DejaVu Sans")
 font.setPixelSize(16)
 painter.setFont(font)
-painter.drawText(pya.QPointF(10, 22), f"release 1.1 ECO: {len(added)} cells added (orange), {len(removed)} removed (cyan)")
+if used:
+    spares = sum(1 for name in final if name.startswith("spare_") and not name.endswith("_tie"))
+    painter.drawText(pya.QPointF(10, 22), f"release 1.3 ECO: {len(used)} spare cells used (yellow), "
+                     f"{spares - len(used)} left (violet), {len(added)} cells added, {len(removed)} removed")
+else:
+    painter.drawText(pya.QPointF(10, 22), f"release 1.1 ECO: {len(added)} cells added (orange), {len(removed)} removed (cyan)")
 painter.end()
 
 if not image.save(picture_file):

@@ -141,7 +141,7 @@ FAST_HANDOFF = 1
 .PHONY: handoff-fast
 handoff-fast:
 	$(MAKE) handoff handoff-compare BUILD=$(FAST_ROOT) HANDOFF_TOP_LEVEL=fast/xpc_top \
-		HANDOFF_CONSTRAINTS=constraints/fast ECO_HANDOFF=0 FAST_HANDOFF=0
+		HANDOFF_CONSTRAINTS=constraints/fast ECO_HANDOFF=0 FAST_HANDOFF=0 SPARE_HANDOFF=0 METAL_HANDOFF=0
 
 ifeq ($(FAST_HANDOFF),1)
 handoff: handoff-fast
