@@ -82,6 +82,33 @@ view leaves out the 5% derate, as for release 1.0 (``make handoff-fast``,
 build/fast/handoff_work/compare). The grade's power and drop are in the
 README's release 1.2 section.
 
+Release 1.3 has two layouts. The base is the grade of release 1.2 laid out
+afresh with spare cells at both levels (doc/spec.rst, Spare cells and the
+metal-only ECO); ``make handoff-spare`` writes its views into
+build/spare/handoff/. The ECO on its routed top adds STATUS[10] and
+STATUS[11] (doc/interface.rst, Sticky flags) in metal alone; ``make
+handoff-metal`` writes its views into build/metal/handoff/. ``make handoff``
+builds both. The outline, the pins and their order, the bump grid, the power
+grid and the layers are those of release 1.2, and so are the tile's outline
+and pins, so the chip's floorplan and pin plan do not change. The base's
+netlists, parasitics, timing views and GDS differ from release 1.2's. The
+ECO's base layers are the base's, every cell in its place with the fill,
+so a chip that takes the base can take the ECO by a change of its metal and
+via masks. The ECO's layout differs from the base in the wires and vias of
+M1 to M6 only.
+
+The spare flops stand in the scan chains, so every chain is five or six
+flops longer than in release 1.2, and a chain whose length grew by an odd
+number inverts the other way. The tester must take each chain's length and
+polarity from the base's netlist, which the scan shift test measures. The
+ECO keeps every chain as it is.
+
+The timing views of release 1.3 still leave the 5% derate out of their
+clock-to-output arcs. The view writer takes no derate: on the base's tile a
+view written with set_timing_derate of 0.95 early and 1.05 late was the
+same file, byte for byte, as one written without. The chip must therefore
+apply the derate as below.
+
 The abstract closes every layer over the whole block, M8 and M9 included, so
 the chip routes nothing over it. A timing view holds the functional and the
 shift clocks side by side and serves every mode. Its setup and hold checks
