@@ -1,0 +1,101 @@
+Base of release 1.3: the grade with spare cells
+===============================================
+
+The base lays out the grade's synthesized netlists afresh with the grade's
+scripts and the spare stage (flow/spares.tcl), tile first, then the top with
+eight copies of the new tile (``make gds-spare``, 6 min 45 s for both levels
+and the tile's views at 4 and 8 threads). Figures are from the flow's logs of
+the build of commit 39c463a.
+
+Spare placement
+---------------
+
+The first mix had an AND2 and an OR2 in each group beside two NAND2 and two
+NOR2. Synthesis of the ECO's change onto those kinds took 9 AND2 and 8 OR2,
+which would have spent nine groups on one change. Without AND2 and OR2 it
+took 9 NAND2, 6 NOR2, 5 INV and 3 AOI21, so each group carries three NAND2
+and three NOR2 in their place, in the same 6.21 um.
+
+The tile's 16 groups stand one to a bin, in rows at about 9 and 25 um and
+one at 37 um, since the lanes spread the cells evenly and the queue's
+weight does not lift any bin above its neighbours. The top's 40 groups are
+shared by weight: 12 in the south strip, 12 in spine B, 5 along the north
+edge and the rest in the channels beside the banks, where the host and
+counter registers give groups 0, 1, 15, 16 and 17 (about 53 um east, 9 to
+50 um north).
+
+Clock tree
+----------
+
+The top's tree takes leaves of at most 24 registers within 30 um in place of
+the grade's 32 (``-sink_clustering_size 24 -sink_clustering_max_diameter
+30``). The tree builder's log confirms it ("drive 24 pin(s) at most"). The
+core clock's tree skew at the tree stage fell from 90.3 to 72.7 ps, and the
+last ECO found no leaf above its 78-ps aim at SS, so it doubled no leaf
+driver, where the grade's had to. The sign-off figure at TT is in the
+release run's record.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - tile setup, SS
+     - tile hold, FF
+     - top setup, SS
+     - top hold, FF
+   * - clock tree (grade)
+     - 
+     - 
+     - +26.5 ps
+     - +10.0 ps
+   * - clock tree (base)
+     - +28.1 ps
+     - +15.0 ps
+     - +3.0 ps
+     - +8.5 ps
+   * - routed (grade)
+     - 
+     - 
+     - -143.3 ps
+     - +7.0 ps
+   * - routed (base)
+     - +32.0 ps
+     - +10.7 ps
+     - -15.0 ps
+     - +10.3 ps
+   * - final (grade)
+     - +22.9 ps
+     - +10.3 ps
+     - +7.2 ps
+     - +8.8 ps
+   * - final (base)
+     - +32.0 ps
+     - +10.7 ps
+     - +6.3 ps
+     - +4.3 ps
+
+The base's top reaches the route 128 ps closer to closure than the grade's,
+and its last ECO swaps 719 cells to a faster threshold voltage (one taken
+back for hold) and gives 6 slew drivers twice the strength. The top's worst
+hold is +4.3 ps at FF, on the log's address pins (``u_log.port_address[2]``
+through a delay cell and an inverter into ``u_log.u_ram/addr_in[2]``),
+against +8.8 ps in the grade. The ECO stage's setup repair after the route
+took it from +11.3 ps. It is positive in the flow and in a preview of sign-off's timing (``--only
+timing``, slack passed 72 of 72 items) on a build of the same scripts whose
+flow figures were the same; the release run's sign-off gives the figure
+that counts.
+
+Hold cells take 5.10% of the tile's cell area (4.76% in the grade) and 7.27%
+of the top's own (7.61%). The tile's design area is 3,232 um\ :sup:`2` at
+61% of its core, 26.8 um\ :sup:`2` of it spares. Every spare is of its
+group's kind and fixed at the end of both levels (``make check-spares-tile
+BUILD=build/spare``, ``check-spares-top``).
+
+Not checked here
+----------------
+
+The sign-off figures, the clock pin slew at TT, the drop and the own checks
+of the base are in the release run's record, not here.
