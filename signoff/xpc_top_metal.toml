@@ -154,3 +154,16 @@ scheme = "static"
 from = ["scan_in"]
 reason = "scan_in carries data only in shift. In the other modes scan_en deselects every SI pin and the tester holds the pins."
 
+
+# wrong implementations of the status flags, planted in the patched copy
+[[fault]]
+patch = "eco/metal/faults/1_cleared_by_snapshot.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/metal/faults/2_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/metal/faults/3_overflow_from_drops.patch"
+fails = "bench"

@@ -28,11 +28,11 @@ report = "build/signoff/xpc_tile_spare-shift/report.json"
 # core clock runs at the shift period there too, because the power check
 # takes the clock period of the whole run.
 # Here the power check took the tile's power from its Liberty view alone, so
-# each tile counts with the 6.4364 mW that the tile's own shift run measured
+# each tile counts with the 6.2673 mW that the tile's own shift run measured
 # (signoff/xpc_tile_spare.shift_power.toml).
 [power]
 mode = "shift"
-macro_mw.xpc_tile = 6.4364
+macro_mw.xpc_tile = 6.2673
 workload = "test=shift +period_ns=3.33334"
 from_ns = "shift_filled_ns"
 to_ns = "shift_end_ns"
