@@ -17,8 +17,8 @@ $(SPARE_ROOT)/$(1)/$(2)/$(1).odb: $(SPARE_ROOT)/$(1)/$(2)/inputs.sha
 endef
 
 # tile
-SPARE_TILE_SOURCES = $(FAST_TILE_SOURCES) flow/settings/spare/xpc_tile.tcl
-SPARE_TILE_TIMING = $(FAST_TILE_TIMING) flow/settings/spare/xpc_tile.tcl
+SPARE_TILE_SOURCES = $(FAST_TILE_SOURCES) flow/settings/spare/xpc_tile.tcl flow/settings/spare/groups.tcl
+SPARE_TILE_TIMING = $(FAST_TILE_TIMING) flow/settings/spare/xpc_tile.tcl flow/settings/spare/groups.tcl
 SPARE_TILE_STAGES = floorplan pins grid scan spares place cts route eco last_eco final
 spare_tile_script_floorplan = flow/fast/tile_floorplan.tcl
 spare_tile_script_pins = flow/tile/pins.tcl
@@ -35,8 +35,8 @@ spare_tile_sources_place = flow/stitch.tcl flow/tile/stitch.tcl $(SPARE_TILE_TIM
 
 # top, whose every stage reads the base's tile views
 SPARE_TILE_VIEWS = $(foreach corner,slow typical fast,$(SPARE_TILE)/views/xpc_tile_$(corner).lib) $(SPARE_TILE)/views/xpc_tile.lef
-SPARE_TOP_SOURCES = $(FAST_TOP_SOURCES) flow/settings/spare/xpc_top.tcl $(SPARE_TILE_VIEWS)
-SPARE_TOP_TIMING = $(filter-out $(FAST_TILE_VIEWS),$(FAST_TOP_TIMING)) flow/settings/spare/xpc_top.tcl $(SPARE_TILE_VIEWS)
+SPARE_TOP_SOURCES = $(FAST_TOP_SOURCES) flow/settings/spare/xpc_top.tcl flow/settings/spare/groups.tcl $(SPARE_TILE_VIEWS)
+SPARE_TOP_TIMING = $(filter-out $(FAST_TILE_VIEWS),$(FAST_TOP_TIMING)) flow/settings/spare/xpc_top.tcl flow/settings/spare/groups.tcl $(SPARE_TILE_VIEWS)
 SPARE_TOP_STAGES = floorplan pins grid scan registers spares place cts route eco last_eco final
 spare_top_script_floorplan = flow/top/floorplan.tcl
 spare_top_script_pins = flow/top/pins.tcl
@@ -114,9 +114,8 @@ $(foreach stage,floorplan pins grid scan spares place cts route eco last_eco fin
 $(foreach stage,floorplan pins grid scan registers spares place cts route eco last_eco final,$(eval .PHONY: $(subst _,-,$(stage))-spare-top)$(eval $(subst _,-,$(stage))-spare-top: $(SPARE_TOP)/$(stage)/xpc_top.odb))
 
 # spare groups, as the settings place them
-SPARE_GATE_KINDS = INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R \
-	OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R
-SPARE_KINDS = TIELOx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R $(SPARE_GATE_KINDS)
+SPARE_GATE_KINDS = $(shell sed -n 's/^ *\([A-Za-z0-9]*_ASAP7_75t_R\) [0-9]*$$/\1/p' flow/settings/spare/groups.tcl)
+SPARE_KINDS = $(shell sed -n 's/^set spare_\(flop\|tie\) //p' flow/settings/spare/groups.tcl) $(SPARE_GATE_KINDS)
 SPARE_GROUPS_xpc_tile = 16
 SPARE_GROUPS_xpc_top = 40
 SPARES_USED_xpc_tile = 0

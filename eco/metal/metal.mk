@@ -38,8 +38,8 @@ $(METAL_BUILD)/synth/inputs.sha: $(METAL_SOURCE)/patched
 # the change at the base's registers, synthesized onto the spares' kinds
 METAL_DELTA = eco/metal/status_flags_delta.v
 METAL_DELTA_SDC = eco/metal/status_flags_delta.sdc
-METAL_KINDS = INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R \
-	OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+# the spare flop's plain twin stands for it
+METAL_KINDS = $(SPARE_GATE_KINDS) DFFHQNx1_ASAP7_75t_R
 
 # at the base's nets that the connection table names
 METAL_DELTA_RTL = $(METAL_BUILD)/delta/wrapper.v $(METAL_DELTA)
@@ -75,6 +75,7 @@ $(METAL_BUILD)/plan/edits.tcl: $(METAL_BUILD)/plan/inputs.sha
 # patched layout, and the top's own final stage extracts and reports.
 METAL_TIMING = $(patsubst $(SPARE_TILE)/%,$(METAL_TILE)/%,$(SPARE_TOP_TIMING)) flow/settings/metal/xpc_top.tcl
 METAL_LAYOUT_SOURCES = flow/setup.tcl flow/settings/xpc_top.tcl flow/settings/fast/xpc_top.tcl flow/settings/spare/xpc_top.tcl \
+	flow/settings/spare/groups.tcl \
 	flow/settings/metal/xpc_top.tcl $(SPARE_TILE_VIEWS)
 
 $(METAL_BUILD)/patch/inputs.sha: FORCE $(SPARE_TOP)/final/xpc_top.odb $(METAL_BUILD)/plan/edits.tcl $(METAL_TILE)

@@ -11,19 +11,6 @@ set place_from spares
 set spare_from scan
 set spare_groups 16
 set spare_bin 16.0
-set spare_bin_groups 2
 set spare_weighted {u_queue.* cycle_count*}
-set spare_weight 4.0
-set spare_kinds {
-    INVx2_ASAP7_75t_R 2
-    BUFx2_ASAP7_75t_R 1
-    NAND2x1_ASAP7_75t_R 3
-    NOR2x1_ASAP7_75t_R 3
-    AOI21x1_ASAP7_75t_R 1
-    OAI21x1_ASAP7_75t_R 1
-    AOI22x1_ASAP7_75t_R 1
-    XNOR2x1_ASAP7_75t_R 1
-}
-set spare_flop SDFHx1_ASAP7_75t_R
-set spare_tie TIELOx1_ASAP7_75t_R
+source flow/settings/spare/groups.tcl
 set spare_clock_register {cycle_count[0]$_SDFFE_PP0P_}

@@ -5,14 +5,8 @@
 source flow/settings/fast/xpc_top.tcl
 
 set tile_views build/spare/xpc_tile/views
-set macro_lefs [list \
-    $platform/lef/fakeram7_2048x39.lef \
-    $platform/lef/fakeram_256x64.lef \
-    $tile_views/xpc_tile.lef]
-set macro_libs [list \
-    $platform/lib/NLDM/fakeram7_2048x39.lib \
-    $platform/lib/NLDM/fakeram_256x64.lib \
-    $tile_views/xpc_tile_slow.lib]
+set macro_lefs [string map [list build/fast/xpc_tile/views $tile_views] $macro_lefs]
+set macro_libs [string map [list build/fast/xpc_tile/views $tile_views] $macro_libs]
 set place_from spares
 
 # spare cells
@@ -23,21 +17,8 @@ set place_from spares
 set spare_from registers
 set spare_groups 40
 set spare_bin 20.0
-set spare_bin_groups 2
 set spare_weighted {u_host.* u_ahb.* u_responder.* u_counters.*}
-set spare_weight 4.0
-set spare_kinds {
-    INVx2_ASAP7_75t_R 2
-    BUFx2_ASAP7_75t_R 1
-    NAND2x1_ASAP7_75t_R 3
-    NOR2x1_ASAP7_75t_R 3
-    AOI21x1_ASAP7_75t_R 1
-    OAI21x1_ASAP7_75t_R 1
-    AOI22x1_ASAP7_75t_R 1
-    XNOR2x1_ASAP7_75t_R 1
-}
-set spare_flop SDFHx1_ASAP7_75t_R
-set spare_tie TIELOx1_ASAP7_75t_R
+source flow/settings/spare/groups.tcl
 set spare_clock_register {u_counters.clear_late$_DFF_P_}
 
 # clock tree
