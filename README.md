@@ -10,9 +10,30 @@ records over AHB-Lite. Scan uses four staggered shift clocks, and March C-
 BIST covers all five SRAMs. Release 1.1 adds a host command that clears the
 statistics counters, made as an ECO on the routed top of release 1.0.
 Release 1.2 is a 1.25 GHz grade of release 1.1, laid out afresh in the same
-outline.
+outline. Release 1.3 lays the grade out again with spare cells at both
+levels and adds two sticky status flags to it as a metal-only ECO.
 
 ![floorplan of the top](runs/xpc_top_floorplan.png)
+
+## Release 1.3
+
+Release 1.3 has two parts (doc/spec.rst, Spare cells and the metal-only
+ECO). The base is the grade of release 1.2, laid out afresh from its
+synthesis with 16 spare groups in the tile and 40 at the top, each a tie
+cell, thirteen gates and a scan flop, fixed in place, held from repair and
+stitched into the chains (flow/spares.tcl, flow/settings/spare,
+runs/xpc_spare_base.rst). The metal-only ECO on its routed top adds
+STATUS[10] and STATUS[11] (doc/interface.rst, Sticky flags), mapped onto 35
+spares and routed on 63 nets with every other net held, so that no cell is
+added, removed, moved or resized and M7 to M9 stay as they are
+(eco/metal/, runs/xpc_metal_eco.rst). The plan was reviewed before the
+layout work (cases P1 to P10 in doc/design_review.rst).
+
+Release 1.3 is not signed off yet. Its one-commit make signoff run has not
+run (signoff/pending). What has run, on the builds of this session's
+commits: the base tile's full sign-off run, which passed every check that it
+reached; the base top's sign-off in progress; and the ECO's rebuilt,
+structure, equiv, rtl and frozen checks, which passed.
 
 ## Release 1.2
 
