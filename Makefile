@@ -68,7 +68,9 @@ include eco/metal/metal.mk
 # their release runs signed off; SIGNOFF_RELEASED=full judges them in full as
 # well. The steps run in groups, each group side by side with its logs in
 # SIGNOFF_LOGS, which are printed when the group has ended. The tiles go
-# first, since the tops' runs read their verdicts and shift power. Every step
+# first, since the tops' runs read their verdicts and shift power, and the
+# netlist runs with the layout's delays of release 1.3 run beside all the
+# groups. Every step
 # runs, and the target fails if any of them failed. SIGNOFF_FLAGS may add
 # --record or --release to the full runs. The hand-off views and the drop
 # maps are made from the same runs.
@@ -82,6 +84,10 @@ signoff_released = $(if $(filter full,$(SIGNOFF_RELEASED)),$(1))
 signoff_tiles = \
 	$(call signoff_released,$(call signoff_full,xpc_tile) $(call signoff_full,xpc_tile_fast)) \
 	$(call signoff_full,xpc_tile_spare)
+# the netlist runs with the layout's delays, beside all the groups
+signoff_long = \
+	"$(MAKE) -k sdf-checks-spare" \
+	"$(MAKE) -k sdf-checks-metal"
 signoff_tile_shift = \
 	$(call signoff_released,$(call signoff_shift,xpc_tile) $(call signoff_shift,xpc_tile_fast)) \
 	$(call signoff_shift,xpc_tile_spare)
@@ -96,26 +102,30 @@ signoff_after = \
 	$(call signoff_released,$(call signoff_shift,xpc_top) $(call signoff_shift,xpc_top_eco) $(call signoff_shift,xpc_top_fast)) \
 	$(call signoff_shift,xpc_top_spare) \
 	$(call signoff_shift,xpc_top_metal) \
-	"$(MAKE) check-release-digests" \
-	"$(MAKE) -k sdf-checks-spare" \
-	"$(MAKE) -k sdf-checks-metal"
+	"$(MAKE) check-release-digests"
 signoff_views = \
 	"$(MAKE) $(call signoff_released,ir-maps ir-maps-eco ir-maps-fast) ir-maps-spare ir-maps-metal" \
 	"$(MAKE) handoff handoff-compare"
 
+# A group's steps start side by side and the group ends when they have.
 # $(1) group name, $(2) its steps
-signoff_group = number=0; for step in $(2); do number=$$((number + 1)); \
-		{ sh -c "$$step" > $(SIGNOFF_LOGS)/$(1)_$$number.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1)_$$number.status; } & done; wait; \
+signoff_start = number=0; pids=""; for step in $(2); do number=$$((number + 1)); \
+		{ sh -c "$$step" > $(SIGNOFF_LOGS)/$(1)_$$number.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1)_$$number.status; } & \
+		pids="$$pids $$!"; done
+signoff_end = wait $$pids; \
 	number=0; for step in $(2); do number=$$((number + 1)); echo "=== $$step"; cat $(SIGNOFF_LOGS)/$(1)_$$number.log; \
 		[ "$$(cat $(SIGNOFF_LOGS)/$(1)_$$number.status)" = 0 ] || failed=$$((failed + 1)); done
+signoff_group = $(call signoff_start,$(1),$(2)); $(call signoff_end,$(1),$(2))
 
 .PHONY: signoff
 signoff: gds-tile views-tile gds-top gds-eco gds-fast gds-spare gds-metal
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); failed=0; \
+	$(call signoff_start,long,$(signoff_long)); long_pids=$$pids; \
 	$(call signoff_group,tiles,$(signoff_tiles)); \
 	$(call signoff_group,tile_shift,$(signoff_tile_shift)); \
 	$(call signoff_group,tops,$(signoff_tops)); \
 	$(call signoff_group,after,$(signoff_after)); \
+	pids=$$long_pids; $(call signoff_end,long,$(signoff_long)); \
 	for step in $(signoff_views); do echo "=== $$step"; sh -c "$$step" || failed=$$((failed + 1)); done; \
 	if [ $$failed -gt 0 ]; then echo "signoff: $$failed step(s) failed"; exit 1; fi; echo "signoff: every step passed"
 
