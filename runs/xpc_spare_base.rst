@@ -94,6 +94,47 @@ of the top's own (7.61%). The tile's design area is 3,232 um\ :sup:`2` at
 group's kind and fixed at the end of both levels (``make check-spares-tile
 BUILD=build/spare``, ``check-spares-top``).
 
+Flat hold in shift
+------------------
+
+The own checks of the base (``make checks-spare``) pass but for the flat
+timing in shift at FF, which reads -0.8 ps on one path::
+
+    check-flat-timing-shift-fast: FAIL, shift fast, setup 447.4 ps (TNS 0.0),
+      hold -0.8 ps (TNS -0.8), across the tiles setup 480.4 ps and hold
+      51.9 ps, hold inside one tile 10.7 ps, hold fails
+
+The path runs from ``instr_step[0]`` through its port padding, the step
+decode (OR4, OR5, inverter) and a hold cell to ``u_ports.bundle_cycle_start``.
+The flat timing counts the input from the mean clock arrival of every
+register of the hierarchy (300.6 ps), and that register's clock arrives at
+369.5 ps. The top's own timing counts it from the mean of its own registers,
+18.2 ps later, and reads +17.4 ps. The same decode path sets the register's
+functional setup at SS, so its padding was held back by the grade's last
+ECO, which pads an instruction input only while its setup keeps three times
+the delay added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt, in a base-only last ECO stage after the grade's
+     - result
+   * - hold repair of every instruction input with the inputs 25 ps early in
+       both modes
+     - 3,176 delay cells, hold cells 10.5% of the top's own area, setup
+       -1.5 ps
+   * - the same in shift only, 25 ps and then 21 ps early
+     - 3,176 and 2,540 delay cells, setup -0.4 and -0.2 ps
+   * - one HB1xp67 in front of the register's D pin alone
+     - setup -20.9 ps at SS (func), -12.8 ps (capture)
+   * - the tree with 10 ps of useful skew in place of 30
+     - the same timing as with 30
+
+None closed it without breaking setup, so the base keeps the grade's last
+ECO and the miss stands in signoff/pending with its figure. The hierarchy's
+own sign-off, which times the tile by its views, passes hold in every mode
+(sign-off's preview of this layout, slack 72 of 72 items).
+
 Not checked here
 ----------------
 
