@@ -84,15 +84,15 @@
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=review +period_ns=0.8",
+      "+test=review +then=status_flags +period_ns=0.8",
       "+test=rearm +then=counter_clear +period_ns=0.8",
       "+test=host +verilator+rand+reset+1 +period_ns=0.8",
-      "+test=bist +period_ns=0.8",
+      "+test=bist +then=status_flags_log +period_ns=0.8",
       "+test=random +seed=1 +period_ns=0.8",
       "+test=random +seed=2 +then=counter_clear_split +period_ns=0.8",
-      "+test=resets +first=core +verilator+rand+reset+2 +verilator+seed+5 +period_ns=0.8",
+      "+test=resets +first=core +verilator+rand+reset+2 +verilator+seed+5 +then=status_flags_resets +period_ns=0.8",
       "+test=resets +first=both +verilator+rand+reset+2 +verilator+seed+9 +then=counter_clear_resets +period_ns=0.8",
-      "+test=workload +period_ns=0.8",
+      "+test=workload +then=log_read_phases +period_ns=0.8",
       "+test=saturation +then=counter_clear_load +then_seed=3 +period_ns=0.8",
       "+test=capture +period_ns=0.8",
       "+test=shift"
