@@ -48,11 +48,11 @@ spare_top_script_place = flow/place.tcl
 spare_top_script_cts = flow/cts.tcl
 spare_top_script_route = flow/route.tcl
 spare_top_script_eco = flow/eco.tcl
-spare_top_script_last_eco = flow/fast/last_eco.tcl
+spare_top_script_last_eco = flow/spare/last_eco.tcl
 spare_top_script_final = flow/finish.tcl
 spare_top_sources_registers = $(FAST_TOP_SDC) $(wildcard constraints/xpc_top.*.sdc) /opt/signoff/sdc.tcl
 spare_top_sources_place = flow/stitch.tcl flow/top/stitch.tcl $(SPARE_TOP_TIMING)
-spare_top_sources_last_eco = flow/last_eco.tcl $(SPARE_TOP_TIMING)
+spare_top_sources_last_eco = flow/fast/last_eco.tcl flow/last_eco.tcl $(SPARE_TOP_TIMING)
 
 # Each stage reads its script, the database of the stage before it, and
 # the sources up to the placement or the timing files from there on.

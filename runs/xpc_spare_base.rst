@@ -129,9 +129,16 @@ the delay added.
      - setup -20.9 ps at SS (func), -12.8 ps (capture)
    * - the tree with 10 ps of useful skew in place of 30
      - the same timing as with 30
+   * - cells of the path to a slower threshold voltage, the last first,
+       while every scene keeps its setup (flow/spare/last_eco.tcl)
+     - one swap, the inverter ``_31435_`` from LVT to RVT: +0.9 ps of hold
+       in the top's own timing, setup +3.8 ps; flat hold 0.0 ps, PASS
 
-None closed it without breaking setup, so the base keeps the grade's last
-ECO and the miss stands in signoff/pending with its figure. The hierarchy's
+The base's last ECO is therefore the grade's followed by those swaps, on
+the pins that ``flat_hold_pins`` names. The ECO reads the same path at
+-0.9 ps in flat timing, since its used spare flops move the mean clock
+arrival 1 ps, and no further swap keeps setup, so that miss stands in
+signoff/pending with its figure. The hierarchy's
 own sign-off, which times the tile by its views, passes hold in every mode
 (sign-off's preview of this layout, slack 72 of 72 items).
 

@@ -27,3 +27,12 @@ set spare_clock_register {u_counters.clear_late$_DFF_P_}
 # within 30 um keep them under the 78-ps aim at SS, and the last ECO's leaf
 # step repairs only what remains.
 set tree_skew {-max_skew 40 -useful_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 30}
+
+# last ECO
+# D pins that miss hold in the flat timing of the base alone
+# (make checks-spare, check-flat-timing-shift-fast), the hold that each
+# must gain in the top's own timing, and the setup that every scene keeps,
+# in ps
+set flat_hold_pins {u_ports.bundle_cycle_start$_DFF_P_/D}
+set flat_hold_aim 3.0
+set flat_hold_setup_floor 0.0
