@@ -5,9 +5,11 @@ The ECO adds STATUS[10] and STATUS[11] on the routed top of the base
 (doc/spec.rst, The status flags). Its stages are ``make delta-metal``
 (synthesis of eco/metal/status_flags_delta.v onto the spares' kinds),
 ``plan-metal`` (eco/metal/map_spares.py), ``route-metal`` (eco/metal/patch.tcl,
-route.tcl and splice.py) and ``final-metal``. Every layout below is of the
-base's final database of commit 39c463a, whose top DEF is b5f695888e31. The
-runs took under a minute each at 8 threads.
+route.tcl and splice.py) and ``final-metal``. The layouts below are of the
+base's final database of commit 39c463a, whose top DEF is b5f695888e31, and
+the result was made again on that of 57cc5a4 (0c98cdcfdb26), whose last ECO
+swaps one more cell, with the same mapping and nets. The runs took under a
+minute each at 8 threads.
 
 Held wiring
 -----------
@@ -102,7 +104,7 @@ Result
      - +28.8 ps
    * - worst setup and hold of the top, flow
      - -7.7 ps, +4.3 ps
-     - +6.3 ps, +4.3 ps, as the base
+     - +3.8 ps, +4.3 ps, as the base
 
 The spares used are in groups 0, 1 and 2 beside the host's read data and
 15, 16 and 17 beside the counters, all within 50 um of their pins

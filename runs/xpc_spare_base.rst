@@ -74,7 +74,7 @@ Timing
    * - final (base)
      - +32.0 ps
      - +10.7 ps
-     - +6.3 ps
+     - +3.8 ps
      - +4.3 ps
 
 The base's top reaches the route 128 ps closer to closure than the grade's,
