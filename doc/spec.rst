@@ -945,18 +945,25 @@ From the grade's sign-off
 
 The base also takes up what the sign-off of release 1.2 left.
 
-* Parasitics. Sign-off's extraction reads held M7 wires up to 26% slower than
-  the flow's. runs/xpc_fast_parasitics.rst correlates the two extractions of
-  the grade's routed top layer by layer, and the base's settings take the
-  result. The last ECO's slew aims are then set from the residual error.
-* Clock pins. The grade met the 60-ps limit at TT only after its leaf drivers
-  were doubled. The base's tree uses leaves of at most 24 registers within
-  30 um (flow/settings/spare/xpc_top.tcl), read at SS against the TT limit,
-  and the last ECO's leaf step repairs only what remains.
+* Parasitics. Sign-off's extraction reads held M7 wires up to 26% slower
+  than the flow's. runs/xpc_fast_parasitics.rst correlates the two
+  extractions of the grade's routed top layer by layer. Wire resistance
+  agrees within 0.1%, the cuts within 3 to 7% (1.4% of the total), and
+  capacitance by 0.81 to 1.01 by layer, while the far end of a long wire
+  stays 31% slower in the median, since sign-off keeps each straight wire as
+  one resistor with its coupling at the far end. No layer setting removes
+  that, and the flow's timing stages set the kit's cut resistances in every
+  session, so the base keeps the flow's parasitics and the last ECO's slew
+  aims: 272 ps, and 250 ps on held M7 wires, the limit over 1.26.
+* Clock pins. The grade met the 60-ps limit at TT only after its leaf
+  drivers were doubled. The base's tree uses leaves of at most 24 registers
+  within 30 um (flow/settings/spare/xpc_top.tcl), read at SS against the
+  TT limit, and the last ECO's leaf step finds no leaf to repair.
 * Timing views. The clock-to-output arcs of the views leave out the 5%
-  derate. Either the base's views carry it or doc/integration.rst says what
-  the chip must add.
+  derate, and the view writer takes none (doc/integration.rst), so the chip
+  must add it.
 * The mutant survivor ``u_log_queue.host_issued`` inverted in ``host_issued |
-  host_read`` gets a test in the ECO's patched bench.
+  host_read`` gets a test in the ECO's patched bench: log reads at each
+  phase of the fabric clock beside the log queue's writes.
 * The netlist runs with the layout's delays (scan and BIST, SS and FF) run
   inside make signoff for the base and the ECO.
