@@ -425,3 +425,58 @@ um\ :sup:`2`. A dash means that the run did not measure the figure.
      - 0
      - pass
      - 5,099.3 (grade top's own cells)
+   * - release 1.3 base, first layout with spares (runs/xpc_spare_base.rst)
+     - 39c463a
+     - base tile, base top
+     - GDS; flow final
+     - top +6.3, tile +32.0 (flow)
+     - 0
+     - top +4.3 (FF), tile +10.7 (FF) (flow)
+     - 0 router violations
+     - -
+     - 5,203.7 (top's own cells), 3,210.9 (tile)
+   * - release 1.3 base, preview sign-off runs (runs/xpc_spare_base.rst)
+     - 39c463a
+     - base tile, base top
+     - sign-off; tile every check but the record passed, top every check
+       but the record and those that read the tile's run, which was started
+       again
+     - top +18.4, tile sign-off passed
+     - 0
+     - top +3.3 (FF)
+     - 0
+     - pass
+     - 5,205.7 (top's own cells)
+   * - release 1.3 ECO, first mapping with the flags at the D pins
+       (runs/xpc_metal_eco.rst)
+     - 6863c5b
+     - ECO top
+     - routed on held wiring, flow final
+     - -7.7 (u_host.read_data[10])
+     - -11.2
+     - +4.3
+     - 0 router violations
+     - -
+     - no cell added
+   * - release 1.3 ECO, flags at OR inputs with time to spare
+       (runs/xpc_metal_eco.rst)
+     - 6863c5b
+     - ECO top
+     - routed on held wiring, flow final; sign-off's rebuilt, structure,
+       equiv, rtl and frozen passed
+     - +6.3 (+26.7 on the new paths)
+     - 0
+     - +4.3 (+28.8 on the new paths)
+     - 0 router violations
+     - -
+     - no cell added
+   * - release 1.3 base, flat hold repairs (runs/xpc_spare_base.rst)
+     - 57cc5a4
+     - base top
+     - flow final and flat timing in shift at FF
+     - +3.8 (flow)
+     - 0
+     - flat 0.0 on the base, -0.9 on the ECO
+     - 0 router violations
+     - -
+     - 5,203.7 (top's own cells)
