@@ -117,7 +117,7 @@ delta-metal: $(METAL_BUILD)/delta/status_flags_taps.v
 plan-metal: $(METAL_BUILD)/plan/edits.tcl
 route-metal: $(METAL_BUILD)/route/spliced.def
 final-metal: $(METAL_BUILD)/final/xpc_top.odb
-gds-metal: $(METAL_BUILD)/final/xpc_top.gds
+gds-metal: $(METAL_BUILD)/final/xpc_top.gds $(METAL_BUILD)/synth/xpc_top.v
 
 # The project's own checks run on the ECO's folder, with the grade's
 # constraints for the flat timing and the patched RTL for the four-state run
