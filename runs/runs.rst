@@ -480,3 +480,15 @@ um\ :sup:`2`. A dash means that the run did not measure the figure.
      - 0 router violations
      - -
      - 5,203.7 (top's own cells)
+   * - release 1.3, make signoff from a clean clone (runs/release_1_3.rst)
+     - 715a30c
+     - base tile, base top, ECO; releases 1.0 to 1.2 by digest
+     - sign-off; base tile and top SIGNOFF PASS, every own check of the
+       base passed; the ECO's run lacked its synthesis, and its flat timing
+       failed
+     - base top +14.7, base tile +46.4
+     - 0
+     - base top +3.3 (FF), base tile +10.5 (FF); ECO flat -0.9 (shift, FF)
+     - 0
+     - pass
+     - 5,205.7 (base top's own cells)

@@ -35,6 +35,24 @@ xpc_tile_fast,setup_slack_ns,0.032358
 xpc_tile_fast,synth_cells,15373
 xpc_tile_fast,timed_endpoints,22377
 xpc_tile_fast,wire_length_um,187856
+xpc_tile_spare,bench_cycles,4128
+xpc_tile_spare,bench_evals_per_cycle,64
+xpc_tile_spare,bench_events_per_cycle,2
+xpc_tile_spare,bench_shift_end_ns,8382.28
+xpc_tile_spare,bench_shift_filled_ns,4048.11
+xpc_tile_spare,cell_area_um2,3211.62
+xpc_tile_spare,core_area_um2,5301.81
+xpc_tile_spare,die_area_um2,5426.95
+xpc_tile_spare,excepted_endpoints,32
+xpc_tile_spare,exceptions,8
+xpc_tile_spare,hold_slack_ns,0.010499
+xpc_tile_spare,max_delays_ns,0.8
+xpc_tile_spare,period_ns,0.8
+xpc_tile_spare,power_mw,4.93337
+xpc_tile_spare,setup_slack_ns,0.046403
+xpc_tile_spare,synth_cells,15373
+xpc_tile_spare,timed_endpoints,22425
+xpc_tile_spare,wire_length_um,188023
 xpc_top,bench_cycles,4119
 xpc_top,bench_evals_per_cycle,64
 xpc_top,bench_events_per_cycle,2
@@ -89,3 +107,21 @@ xpc_top_fast,setup_slack_ns,0.025327
 xpc_top_fast,synth_cells,19277
 xpc_top_fast,timed_endpoints,77557
 xpc_top_fast,wire_length_um,628137
+xpc_top_spare,bench_cycles,4128
+xpc_top_spare,bench_evals_per_cycle,64
+xpc_top_spare,bench_events_per_cycle,2
+xpc_top_spare,bench_shift_end_ns,8382.28
+xpc_top_spare,bench_shift_filled_ns,4048.11
+xpc_top_spare,cell_area_um2,5205.72
+xpc_top_spare,core_area_um2,72004.4
+xpc_top_spare,die_area_um2,72466.2
+xpc_top_spare,excepted_endpoints,7384
+xpc_top_spare,exceptions,19
+xpc_top_spare,hold_slack_ns,0.003287
+xpc_top_spare,max_delays_ns,6.13668
+xpc_top_spare,period_ns,0.8
+xpc_top_spare,power_mw,97.3884
+xpc_top_spare,setup_slack_ns,0.014721
+xpc_top_spare,synth_cells,19277
+xpc_top_spare,timed_endpoints,77717
+xpc_top_spare,wire_length_um,612985

@@ -1,0 +1,106 @@
+Release 1.3 run
+===============
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
+715a30c with an empty build folder, and the checkout did not move during the
+run. It rebuilt release 1.0 (tile and top), the ECO of release 1.1, the
+1.25 GHz grade of release 1.2, the base of release 1.3 (tile and top) and
+the metal-only ECO on the base's top from synthesis to GDS. With
+``SIGNOFF_RELEASED=digests``, the default, it judged the five released
+configurations by their final DEF digests and ran the sign-off command in
+full on the base's two configurations and on the ECO, with the shift
+workload's power and drop of each level, the own checks of the base and the
+ECO, their netlist runs with the layout's delays, the drop maps and the
+hand-off views. It started at 07:17 and ended at 09:12 (1 h 55 min), beside
+CI for part of that time. Three steps failed.
+
+Verdicts and steps of the run::
+
+    SIGNOFF PASS xpc_tile_spare: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PARTIAL xpc_tile_spare-shift (not signed off): 2 passed (power and ir, as asked)
+    SIGNOFF PASS xpc_top_spare: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    xpc_top_metal: equiv and gatesim could not run ("files.synth: there is no file
+        build/metal/xpc_top/synth/xpc_top.v"); the run was stopped
+    SIGNOFF PARTIAL xpc_top_spare-shift (not signed off): 2 passed (power and ir, as asked)
+    SIGNOFF PARTIAL xpc_top_metal-shift (not signed off): 2 passed (power and ir, as asked)
+    make -k checks-spare check-floorplan-spare: every check passed
+    make -k checks-metal: check-flat-timing-shift-fast: FAIL, shift fast, ... hold -0.9 ps (TNS -0.9)
+    check-release-digests: PASS
+    make -k sdf-checks-spare, sdf-checks-metal: every check passed
+    make ir-maps-spare ir-maps-metal: ir-map-top-func: FAIL, no map from build/signoff/xpc_top_metal
+    make handoff handoff-compare: passed
+    signoff: 3 step(s) failed
+
+The lock check is not applicable in a clone outside the project's work
+area, which has no lock beside it. CI compares the lock of all three
+configurations of release 1.3 (step "lock and sources of release 1.3").
+
+The rebuilt databases have the digests of the earlier release runs: release
+1.0's tile c8162c1c4e20 and top f9e4381c6568, release 1.1's ECO
+512bda39cf7e, and release 1.2's tile 2f579889f283 and top e138e7a4621c. The
+base's final DEFs are 20ac20442da7 (tile) and 0c98cdcfdb26 (top), and the
+ECO's 190b864e90bd, the same as the builds of the work tree.
+
+The ECO's failure
+-----------------
+
+The ECO's sign-off reads the patched RTL's synthesis as ``files.synth``,
+which no target of ``make signoff`` built, since the ECO's layout does not
+need it. Its equiv and gatesim checks could not run, and the run was
+stopped once that was seen. Commit 864e4d2 makes ``gds-metal`` build it.
+In a clean clone of 864e4d2 on this run's build folder, ``make synth-metal``
+and ``signoff run signoff/xpc_top_metal.toml -j 4 --record`` then judged the
+ECO on the same databases; its verdict follows. The drop maps of the ECO
+were drawn from that run in the same clone (``make ir-maps-metal``). So the
+ECO was not judged in one run at one commit, and release 1.3 is not signed
+off until such a run passes.
+
+The ECO's own checks fail on one item, the flat timing in shift at FF,
+-0.9 ps on the path from ``instr_step[0]`` to ``u_ports.bundle_cycle_start``,
+which the base closes at 0.0 ps (runs/xpc_spare_base.rst). It stands in
+signoff/pending.
+
+Base figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - top
+   * - setup slack, worst mode at SS, 800 ps
+     - +46.4 ps
+     - +14.7 ps (func, capture, bist)
+   * - hold slack, worst mode and corner
+     - +10.5 ps (FF)
+     - +3.3 ps (FF, every mode)
+   * - clock pin slew at TT
+     - 37.6 ps
+     - 53.4 ps, no leaf driver doubled
+   * - power, functional workload at 1.25 GHz
+     - 4.93 mW
+     - 97.39 mW (estimate)
+   * - static drop, functional
+     - 0.175% VDD, 0.196% VSS
+     - 0.853% VDD, 0.939% VSS (estimate)
+   * - static drop, shift workload
+     - 6.27 mW, 0.114% VDD, 0.149% VSS
+     - 76.62 mW, 0.964% VDD, 1.049% VSS (estimate)
+   * - mutants caught
+     - 29 of 30, 19 of 20
+     - 28 of 30, 20 of 20
+   * - own checks
+     - scan, chains (913 to 914 flops), cells (SLVT 4.5%, hold 5.10%),
+       spares
+     - scan, BIST, four-state, flat timing in 8 sessions (shift hold at FF
+       0.0 ps), chains (1,144 to 1,146, 0.17%), cells (SLVT 4.4%, hold
+       5.47% of the top with its tiles), spares, floorplan (52.1%, widest
+       channel 11.89 um)
+   * - netlist runs with the layout's delays
+     - -
+     - scan and BIST at SS and FF passed, BIST at an 800-ps core clock, one
+       violation waived at a synchronizer's first stage (BIST, FF)
+
+The top's functional power is 5.2 mW below the grade's (102.6 mW); where
+it went was not broken down.

@@ -26,14 +26,80 @@ runs/xpc_spare_base.rst). The metal-only ECO on its routed top adds
 STATUS[10] and STATUS[11] (doc/interface.rst, Sticky flags), mapped onto 35
 spares and routed on 63 nets with every other net held, so that no cell is
 added, removed, moved or resized and M7 to M9 stay as they are
-(eco/metal/, runs/xpc_metal_eco.rst). The plan was reviewed before the
-layout work (cases P1 to P10 in doc/design_review.rst).
+(eco/metal/, runs/xpc_metal_eco.rst, runs/xpc_top_metal.png). The plan was
+reviewed before the layout work (cases P1 to P10 in doc/design_review.rst).
+The correlation of the grade's extraction with sign-off's is
+runs/xpc_fast_parasitics.rst.
 
-Release 1.3 is not signed off yet. Its one-commit make signoff run has not
-run (signoff/pending). What has run, on the builds of this session's
-commits: the base tile's full sign-off run, which passed every check that it
-reached; the base top's sign-off in progress; and the ECO's rebuilt,
-structure, equiv, rtl and frozen checks, which passed.
+Release 1.3 is not signed off. `make signoff SIGNOFF_FLAGS=--record` from a
+clean clone of 715a30c (runs/release_1_3.rst) rebuilt every release with
+the released digests unchanged, gave SIGNOFF PASS on the base's tile and
+top with every own check and netlist run of the base passing, and failed
+three steps: the ECO's sign-off started without the patched RTL's synthesis
+(fixed in 864e4d2, then judged apart on the same databases), the ECO's flat
+timing (-0.9 ps hold in shift at FF on one path), and the ECO's drop maps,
+which wait for its run. `signoff run --release` has not run. Both stand in
+signoff/pending.
+
+| configuration | verdict | run |
+|---|---|---|
+| xpc_tile, xpc_top, xpc_top_eco, xpc_tile_fast, xpc_top_fast | final DEF digests unchanged (check-release-digests: PASS) | make signoff from 715a30c |
+| xpc_tile_spare (base tile) | SIGNOFF PASS | make signoff from 715a30c |
+| xpc_top_spare (base top) | SIGNOFF PASS | make signoff from 715a30c |
+| xpc_top_metal (ECO) | ECO_VERDICT | signoff run in a clone of 864e4d2 on the build of 715a30c |
+| own checks of the base | every step passed | make signoff from 715a30c |
+| own checks of the ECO | every step passed but check-flat-timing-shift-fast (hold -0.9 ps) | make signoff from 715a30c |
+
+Targets of release 1.3. Figures are from the make signoff run of 715a30c
+unless the row names another run.
+
+| target | specification | base | ECO | run |
+|---|---|---|---|---|
+| setup, every mode, SS with 5% OCV, 800 ps | >= 0 | tile +46.4 ps; top +14.7 ps | ECO_SETUP | sign-off |
+| hold, every mode, SS and FF | >= 0 | tile +10.5 ps (FF); top +3.3 ps (FF) | ECO_HOLD | sign-off |
+| flat timing across the hierarchy, 8 sessions | >= 0 | setup +21.7 ps, hold 0.0 ps (shift, FF) | setup +20.9 ps, hold -0.9 ps (shift, FF), miss | make checks-spare, checks-metal |
+| static IR drop at 1.25x the heavier workload | 3% (1.2% per level at the simulated load) | tile 0.175% VDD and 0.196% VSS functional, 0.114% and 0.149% shift; top 0.853% and 0.939% functional, 0.964% and 1.049% shift (estimates) | ECO_DROP | sign-off; signoff/*_spare.shift_power.toml, *_metal.shift_power.toml |
+| power, functional workload | - | tile 4.93 mW; top 97.39 mW (estimate) | ECO_POWER | sign-off |
+| clock pin slew at TT | <= 60 ps | 53.4 ps, no leaf driver doubled | ECO_CLOCK | sign-off |
+| hold buffers | < 8% of cell area | 5.47% of the top with its tiles (tile 5.10%) | as the base | make checks-spare, checks-metal |
+| SLVT cells | <= 28% | 4.4% of the top with its tiles (tile 4.5%) | as the base | make checks-spare, checks-metal |
+| tile utilization | 52% | 52.1% at floorplan; spares 26.8 um2 more; 61.0% of the core routed | as the base | make check-floorplan-spare, tile sign-off |
+| top channels | <= 12 um | at most 11.89 um | as the base | make check-floorplan-spare |
+| scan chains | 32, balanced within 5% | 1,144 to 1,146 flops (0.17%), spare flops included | as the base | make checks-spare, checks-metal |
+| scan and BIST with the layout's delays, SS and FF | pass | pass; one violation waived at a synchronizer's first stage (BIST, FF) | pass; the same waiver | make signoff (sdf-checks-spare, sdf-checks-metal) |
+| evaluations and events per cycle | 64 and 2 | 64 and 2 | 64 and 2 | bench |
+| mutants caught | 85% of 30, 70% of 20 | top 28 of 30 and 20 of 20; tile 29 of 30 and 19 of 20 | ECO_MUTANTS | sign-off |
+| spares used and left | - | none used; 208 gates and 16 flops in the tile, 520 gates and 40 flops at the top | 31 gates and 4 flops used, 525 cells left | make checks-spare, checks-metal (check-spares) |
+
+The ECO's [frozen] table (eco/metal/frozen.toml, written by the plan before
+the route) keeps the base layers, placement, pins, pin order, outline and
+clock tree, and holds V6, M7, V7, M8, V8 and M9. Its goals were set from the
+plan before the run.
+
+| frozen figure | goal | ECO |
+|---|---|---|
+| cells added | 0 | ECO_ADDED |
+| cells removed | 0 | ECO_REMOVED |
+| cells moved | 0 | ECO_MOVED |
+| cells resized | 0 | ECO_RESIZED |
+| nets routed again | at most 63 | ECO_NETS |
+
+What stays open or weak in release 1.3:
+
+- The one-commit release run and `signoff run --release` (signoff/pending).
+- The ECO's flat timing misses hold by 0.9 ps on one path, whose setup
+  leaves no room; the base closes it at 0.0 ps (signoff/pending,
+  runs/xpc_spare_base.rst).
+- The base top's hold margin is +3.3 ps at FF in sign-off, on the log's
+  address pins.
+- Holding M5 and M6 was not possible: the two read-data nets that the flags
+  join run there in the base, and joining at the D pins instead missed setup
+  by 7.7 ps (runs/xpc_metal_eco.rst).
+- The timing views' clock-to-output arcs leave out the 5% derate, and the
+  view writer takes none (doc/integration.rst).
+- The ECO's bench runs take 45 s against the 40 s aim.
+- The duplicates tool lists the base's and the ECO's make rules beside the
+  grade's by shape, and the ECO's port list beside RTL port lists.
 
 ## Release 1.2
 
