@@ -50,8 +50,20 @@ need it. Its equiv and gatesim checks could not run, and the run was
 stopped once that was seen. Commit 864e4d2 makes ``gds-metal`` build it.
 In a clean clone of 864e4d2 on this run's build folder, ``make synth-metal``
 and ``signoff run signoff/xpc_top_metal.toml -j 4 --record`` then judged the
-ECO on the same databases; its verdict follows. The drop maps of the ECO
-were drawn from that run in the same clone (``make ir-maps-metal``). So the
+ECO on the same databases from 08:32 to 09:56::
+
+    SIGNOFF PASS xpc_top_metal: 31 passed; not applicable: lock, antenna, record
+
+Its setup slack is +14.3 ps and its hold +3.3 ps (FF), its clock pin slew
+53.4 ps at TT, 95.88 mW and a drop of 0.851% VDD and 0.923% VSS in the
+functional workload (estimates). The frozen check kept the base layers,
+placement, pins, pin order, outline, clock tree and the layers V6 to M9, with
+0 cells added, removed, moved or resized and 63 nets routed again, within the
+plan's goals. Its mutants caught 29 of 30, and the survivor
+``u_log_queue.host_issued`` of release 1.2 is caught; the one left is the
+bundle counter's top carry flag. The three planted wrong implementations of
+the flags were all caught by the bench. The drop maps of the ECO were drawn
+from that run in the same clone (``make ir-maps-metal``, passed). So the
 ECO was not judged in one run at one commit, and release 1.3 is not signed
 off until such a run passes.
 

@@ -492,3 +492,15 @@ um\ :sup:`2`. A dash means that the run did not measure the figure.
      - 0
      - pass
      - 5,205.7 (base top's own cells)
+   * - release 1.3 ECO, sign-off apart in a clone of 864e4d2 on the build of
+       715a30c (runs/release_1_3.rst)
+     - 864e4d2
+     - ECO top
+     - sign-off; SIGNOFF PASS, frozen 0 cells added, removed, moved or
+       resized, 63 nets routed again
+     - +14.3
+     - 0
+     - +3.3 (FF)
+     - 0
+     - pass
+     - 5,205.7 (top's own cells)

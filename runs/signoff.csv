@@ -107,6 +107,24 @@ xpc_top_fast,setup_slack_ns,0.025327
 xpc_top_fast,synth_cells,19277
 xpc_top_fast,timed_endpoints,77557
 xpc_top_fast,wire_length_um,628137
+xpc_top_metal,bench_cycles,4128
+xpc_top_metal,bench_evals_per_cycle,64
+xpc_top_metal,bench_events_per_cycle,2
+xpc_top_metal,bench_shift_end_ns,8382.28
+xpc_top_metal,bench_shift_filled_ns,4048.11
+xpc_top_metal,cell_area_um2,5205.72
+xpc_top_metal,core_area_um2,72004.4
+xpc_top_metal,die_area_um2,72466.2
+xpc_top_metal,excepted_endpoints,7388
+xpc_top_metal,exceptions,19
+xpc_top_metal,hold_slack_ns,0.003287
+xpc_top_metal,max_delays_ns,6.13668
+xpc_top_metal,period_ns,0.8
+xpc_top_metal,power_mw,95.8841
+xpc_top_metal,setup_slack_ns,0.014286
+xpc_top_metal,synth_cells,19247
+xpc_top_metal,timed_endpoints,77733
+xpc_top_metal,wire_length_um,613588
 xpc_top_spare,bench_cycles,4128
 xpc_top_spare,bench_evals_per_cycle,64
 xpc_top_spare,bench_events_per_cycle,2

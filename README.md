@@ -36,9 +36,10 @@ clean clone of 715a30c (runs/release_1_3.rst) rebuilt every release with
 the released digests unchanged, gave SIGNOFF PASS on the base's tile and
 top with every own check and netlist run of the base passing, and failed
 three steps: the ECO's sign-off started without the patched RTL's synthesis
-(fixed in 864e4d2, then judged apart on the same databases), the ECO's flat
-timing (-0.9 ps hold in shift at FF on one path), and the ECO's drop maps,
-which wait for its run. `signoff run --release` has not run. Both stand in
+(fixed in 864e4d2; judged apart on the same databases in a clone of 864e4d2,
+SIGNOFF PASS), the ECO's flat timing (-0.9 ps hold in shift at FF on one
+path), and the ECO's drop maps, which waited for its run and were drawn from
+it afterwards. `signoff run --release` has not run. Both stand in
 signoff/pending.
 
 | configuration | verdict | run |
@@ -46,7 +47,7 @@ signoff/pending.
 | xpc_tile, xpc_top, xpc_top_eco, xpc_tile_fast, xpc_top_fast | final DEF digests unchanged (check-release-digests: PASS) | make signoff from 715a30c |
 | xpc_tile_spare (base tile) | SIGNOFF PASS | make signoff from 715a30c |
 | xpc_top_spare (base top) | SIGNOFF PASS | make signoff from 715a30c |
-| xpc_top_metal (ECO) | ECO_VERDICT | signoff run in a clone of 864e4d2 on the build of 715a30c |
+| xpc_top_metal (ECO) | SIGNOFF PASS (31 checks, the three planted faults caught) | signoff run in a clone of 864e4d2 on the build of 715a30c |
 | own checks of the base | every step passed | make signoff from 715a30c |
 | own checks of the ECO | every step passed but check-flat-timing-shift-fast (hold -0.9 ps) | make signoff from 715a30c |
 
@@ -55,12 +56,12 @@ unless the row names another run.
 
 | target | specification | base | ECO | run |
 |---|---|---|---|---|
-| setup, every mode, SS with 5% OCV, 800 ps | >= 0 | tile +46.4 ps; top +14.7 ps | ECO_SETUP | sign-off |
-| hold, every mode, SS and FF | >= 0 | tile +10.5 ps (FF); top +3.3 ps (FF) | ECO_HOLD | sign-off |
+| setup, every mode, SS with 5% OCV, 800 ps | >= 0 | tile +46.4 ps; top +14.7 ps | +14.3 ps | sign-off |
+| hold, every mode, SS and FF | >= 0 | tile +10.5 ps (FF); top +3.3 ps (FF) | +3.3 ps (FF) | sign-off |
 | flat timing across the hierarchy, 8 sessions | >= 0 | setup +21.7 ps, hold 0.0 ps (shift, FF) | setup +20.9 ps, hold -0.9 ps (shift, FF), miss | make checks-spare, checks-metal |
-| static IR drop at 1.25x the heavier workload | 3% (1.2% per level at the simulated load) | tile 0.175% VDD and 0.196% VSS functional, 0.114% and 0.149% shift; top 0.853% and 0.939% functional, 0.964% and 1.049% shift (estimates) | ECO_DROP | sign-off; signoff/*_spare.shift_power.toml, *_metal.shift_power.toml |
-| power, functional workload | - | tile 4.93 mW; top 97.39 mW (estimate) | ECO_POWER | sign-off |
-| clock pin slew at TT | <= 60 ps | 53.4 ps, no leaf driver doubled | ECO_CLOCK | sign-off |
+| static IR drop at 1.25x the heavier workload | 3% (1.2% per level at the simulated load) | tile 0.175% VDD and 0.196% VSS functional, 0.114% and 0.149% shift; top 0.853% and 0.939% functional, 0.964% and 1.049% shift (estimates) | 0.851% VDD and 0.923% VSS functional, 0.964% and 1.049% shift (estimates) | sign-off; signoff/*_spare.shift_power.toml, *_metal.shift_power.toml |
+| power, functional workload | - | tile 4.93 mW; top 97.39 mW (estimate) | 95.88 mW (estimate) | sign-off |
+| clock pin slew at TT | <= 60 ps | 53.4 ps, no leaf driver doubled | 53.4 ps, the base's tree | sign-off |
 | hold buffers | < 8% of cell area | 5.47% of the top with its tiles (tile 5.10%) | as the base | make checks-spare, checks-metal |
 | SLVT cells | <= 28% | 4.4% of the top with its tiles (tile 4.5%) | as the base | make checks-spare, checks-metal |
 | tile utilization | 52% | 52.1% at floorplan; spares 26.8 um2 more; 61.0% of the core routed | as the base | make check-floorplan-spare, tile sign-off |
@@ -68,7 +69,7 @@ unless the row names another run.
 | scan chains | 32, balanced within 5% | 1,144 to 1,146 flops (0.17%), spare flops included | as the base | make checks-spare, checks-metal |
 | scan and BIST with the layout's delays, SS and FF | pass | pass; one violation waived at a synchronizer's first stage (BIST, FF) | pass; the same waiver | make signoff (sdf-checks-spare, sdf-checks-metal) |
 | evaluations and events per cycle | 64 and 2 | 64 and 2 | 64 and 2 | bench |
-| mutants caught | 85% of 30, 70% of 20 | top 28 of 30 and 20 of 20; tile 29 of 30 and 19 of 20 | ECO_MUTANTS | sign-off |
+| mutants caught | 85% of 30, 70% of 20 | top 28 of 30 and 20 of 20; tile 29 of 30 and 19 of 20 | 29 of 30 (u_log_queue.host_issued now caught) and 20 of 20 | sign-off |
 | spares used and left | - | none used; 208 gates and 16 flops in the tile, 520 gates and 40 flops at the top | 31 gates and 4 flops used, 525 cells left | make checks-spare, checks-metal (check-spares) |
 
 The ECO's [frozen] table (eco/metal/frozen.toml, written by the plan before
@@ -78,11 +79,11 @@ plan before the run.
 
 | frozen figure | goal | ECO |
 |---|---|---|
-| cells added | 0 | ECO_ADDED |
-| cells removed | 0 | ECO_REMOVED |
-| cells moved | 0 | ECO_MOVED |
-| cells resized | 0 | ECO_RESIZED |
-| nets routed again | at most 63 | ECO_NETS |
+| cells added | 0 | 0 |
+| cells removed | 0 | 0 |
+| cells moved | 0 | 0 |
+| cells resized | 0 | 0 |
+| nets routed again | at most 63 | 63 |
 
 What stays open or weak in release 1.3:
 
