@@ -45,9 +45,12 @@ METAL_KINDS = $(SPARE_GATE_KINDS) DFFHQNx1_ASAP7_75t_R
 METAL_DELTA_RTL = $(METAL_BUILD)/delta/wrapper.v $(METAL_DELTA)
 
 $(METAL_BUILD)/delta/inputs.sha: FORCE
-	$(call stamp,$(METAL_DELTA) $(METAL_DELTA_SDC) eco/metal/taps.py eco/metal/connections.txt tools/eco_delta.tcl $(SYNTH_LIBS),$(call eco_delta_command,status_flags_taps,$(METAL_DELTA_RTL),$(METAL_BUILD)/delta,$(METAL_KINDS),$(METAL_DELTA_SDC)) $(SYNTH_VERSION))
+	$(call stamp,$(METAL_DELTA) $(METAL_DELTA_SDC) scripts/check_delta_sdc.py eco/metal/taps.py eco/metal/connections.txt tools/eco_delta.tcl $(SYNTH_LIBS),$(call eco_delta_command,status_flags_taps,$(METAL_DELTA_RTL),$(METAL_BUILD)/delta,$(METAL_KINDS),$(METAL_DELTA_SDC)) $(SYNTH_VERSION))
 
+# The synthesis takes times in the library's unit, so the delta's
+# constraints must give the grade's core period and every delay in ps.
 $(METAL_BUILD)/delta/status_flags_taps.v: $(METAL_BUILD)/delta/inputs.sha
+	python3 -B scripts/check_delta_sdc.py --sdc $(METAL_DELTA_SDC) --reference constraints/fast/xpc_top.at_speed.sdc
 	python3 -B eco/metal/taps.py --delta $(METAL_DELTA) --connections eco/metal/connections.txt --top status_flags_taps --out $(@D)/wrapper.v
 	$(call eco_delta_command,status_flags_taps,$(METAL_DELTA_RTL),$(@D),$(METAL_KINDS),$(METAL_DELTA_SDC)) > $(@D)/delta.log 2>&1 || { tail -n 20 $(@D)/delta.log; false; }
 
