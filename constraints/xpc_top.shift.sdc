@@ -52,5 +52,8 @@ set_max_delay 3333.34 -ignore_clock_latency -from [get_clocks scan_clk0] -to [ge
 set_false_path -hold -from [get_clocks scan_clk0] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
 # From a tile of another group into the top only the scan_out pins carry
 # shift data. The tile's functional outputs end at D pins of the top's scan
-# flops, whose checks the kit conditions on SE low, so the timer times none of
-# them in shift and they need no exception.
+# flops. Beside the D checks that it conditions on SE low, the kit's scan flop
+# has a setup and a hold check on D with no condition, so the timer times
+# these paths in shift too. The tile's edge comes 833 ps or more after the
+# top's and the next top edge 833 ps or more after it, so they need no
+# exception.

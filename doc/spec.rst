@@ -281,9 +281,22 @@ group *g* to group 0 the launching clock rises *g* x 833 ps after the capturing
 one, which is the hold margin, and the setup window is (4 - *g*) x 833 ps, so
 both are at least 833 ps. Each chain ends on the top flop nearest its
 ``scan_out`` pin on the west edge, so that the wire to the pin is short in
-every mode. Functional paths
-between groups are not timed in shift, because ``scan_en`` deselects D. Clock
-gates pass the clock in shift through their test enable.
+every mode. Clock gates pass the clock in shift through their test enable.
+
+In shift ``scan_en`` selects SI at every scan flop, so D pins carry no shift
+data. The kit's scan flop has a setup and a hold check on D with no
+condition, beside the ones that it conditions on SE low, so the timer checks
+every D pin in shift too. A path from the top into a tile of a later group
+ends at such a D pin, and its setup window would be the stagger alone. It is
+bounded by one shift period instead and has no hold check, which is the form
+that sign-off takes for a bound between clocks. Every other D pin stays
+timed in shift, for three reasons. The paths from tiles of
+groups 1 to 3 into the top keep at least 833 ps either way. The functional
+inputs are clocked ports in shift too, and sign-off keeps the hold check of
+every clocked port in every mode, so an exception at the D pins could not
+take in their paths. The layout flow repairs against the same checks, so
+sign-off judges what the flow closed. A miss at a D pin in shift therefore
+stands as a timing miss, although the path carries no shift data.
 
 Floorplan
 ---------
