@@ -200,6 +200,12 @@ Each tile has a 16-entry queue and a sender. In every cycle:
 The sender transmits an event in four consecutive beats, one event every four
 cycles at most. The queue never stalls the pipeline.
 
+An event of a bundle sampled at edge *e* enters its tile queue at edge *e* + 4,
+and a queue drop of such an event falls in cycle *e* + 4. An idle sender takes
+the head at the next edge and sends the beats in the four cycles after it. The
+bank's holding register for the tile is therefore full from cycle *e* + 10 at
+the earliest.
+
 Bank intake
 ~~~~~~~~~~~
 
@@ -211,8 +217,9 @@ full when its tile's next event arrives drops that event (counted). It takes
 the new event at the same edge at which the bank takes the old one, so this
 drop does not happen in steady traffic.
 
-The banks work in two-cycle frames. A frame phase bit is 0 in the first cycle
-after reset and toggles every cycle.
+The banks work in two-cycle frames. Counting as cycle *n* the one that ends at
+the *n*-th ``core_clk`` edge after ``core_rst_n`` rises, the frame phase is 0
+in the odd cycles and toggles every cycle.
 
 * Phase 0: the bank takes one full holding register, reads the slot and
   counts one event taken. When both are full it takes the one that it did not
@@ -223,9 +230,10 @@ after reset and toggles every cycle.
   keeps its first record. A check event is offered to the log queue in this
   cycle.
 
-The full 32-bit cycle is rebuilt from the two cycle bits that travel with the
-event and the emulated-cycle counter *C* in the phase-1 cycle:
-cycle = *C* - ((*C* - bits) mod 4).
+The full 32-bit cycle is rebuilt as cycle = *C* - ((*C* - bits) mod 4) from
+the two cycle bits that travel with the event and the emulated-cycle counter
+*C* in the phase-0 cycle that takes the event, which is the cycle before the
+slot write. The slot and the log record carry this cycle.
 
 Log queue and log
 ~~~~~~~~~~~~~~~~~
@@ -242,7 +250,9 @@ Timestamp clear
 
 A clear writes zero to all 2,048 words of the four banks, one word of each bank
 per cycle, in 2,048 cycles. It starts after every core reset, at the end of
-every BIST run, and on the host's clear command. It begins in a phase-0 cycle.
+every BIST run, and on the host's clear command. With cycles counted as under
+Bank intake, the clear that follows a core reset writes its first word in
+cycle 3 and its last in cycle 2050. A clear begins in a phase-0 cycle.
 The frame in progress finishes first. Events in the holding registers at the
 start, and events that arrive while the clear runs, are dropped and counted.
 Every bundle sampled at the edge after the clear's last write, or later, finds
@@ -260,12 +270,14 @@ and its slot write and log offer are lost). BIST runs March C- (w0; up r0 w1; up
 down r1 w0; r0) on the four banks and the log at once, one operation per cycle,
 10 x 2,048 = 20,480 cycles. The log takes part only at addresses 0 to 255. The
 backgrounds are all zeros and all ones. The command first empties the log
-queue and sets the log count to zero. While BIST runs, every arriving event is
-dropped and counted, and events already in the holding registers are dropped
-at its start. The elements without a direction run upwards, and read data is compared in
-the next cycle. When BIST ends, BIST done and the fail bits are set one cycle
-after the last operation, and a clear follows at the next phase-0 cycle. BIST
-done and the fail bits are cleared when the next BIST command is taken.
+queue, whose events are discarded without being counted, and sets the log
+count to zero. While BIST runs, every arriving event is dropped and counted,
+and events already in the holding registers are dropped at its start. The
+elements without a direction run upwards, and read data is compared in the
+next cycle. When BIST ends, BIST done and the fail bits are set one cycle
+after the last operation, and the clear begins in the first phase-0 cycle
+after that operation. BIST done and the fail bits are cleared when the next
+BIST command is taken.
 
 Host interface
 --------------
@@ -346,15 +358,27 @@ Address map
 
 The counters are 32 bits wide, start at zero after a core reset and wrap.
 Writes to read-only registers are ignored and answer OKAY. A read of CONTROL
-returns 0. An address outside the map, or an ``ahb_hsize`` other than 2, gets
-ERROR. Command bits that are written as 0 do nothing, and several command bits
+returns 0. Bits that the table does not name read 0, and a write ignores
+CONTROL[31:5]. An address outside the map, or an ``ahb_hsize`` other than 2,
+gets ERROR. Command bits that are written as 0 do nothing, and several command bits
 in one write act in the order snapshot, clear counters, reset log, BIST,
 clear. A clear command
 during a clear or BIST, and a BIST command during BIST, are ignored. A BIST
-command during a clear stops the clear and starts BIST.
+command during a clear stops the clear and starts BIST. A BIST command that
+acts at the edge at which BIST done is set is ignored, because BIST counts as
+running up to that edge. A clear counts as running up to the edge of its last
+write, so a clear command that acts at that edge is ignored, and a BIST
+command that acts there stops the clear before its rearm.
+
+The clear busy, BIST busy, BIST done and log full bits (STATUS[0], [1], [2]
+and [9]) change within two cycles of the clear, BIST or log event that changes
+them. The exact cycle within that bound is free.
 
 A command written over AHB-Lite acts at the fifth core edge after the
-host side raises its request, before the host sees OKAY. A snapshot holds the
+host side raises its request, before the host sees OKAY. The host side raises
+its request at the first ``fabric_clk`` edge after the address phase is
+sampled, or, when the previous transfer's acknowledge still reads 1 after its
+synchronizer, at the first edge at which it reads 0. A snapshot holds the
 counts up to the cycle before it acts.
 
 Counter intervals
