@@ -443,7 +443,7 @@ covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
        has one buffer and two inverters to pad with.
      - serious
      - The ECO's database is timed before sign-off on every path through a
-       used spare. The flow reads at least 28.8 ps of hold on them, so no
+       used spare. The flow reads at least 31.0 ps of hold on them, so no
        padding is needed, and the plan says that a path short of hold would
        take spare buffers of nearby groups, counted in the plan's nets.
      - ECO sign-off, slack in every mode at SS and FF; the path listing in
@@ -455,7 +455,7 @@ covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
      - Seen on the first route: the D pin of ``read_data[10]`` went from
        154 ps to -7.7 ps at SS, since the OR's nearest spares stand 25 um
        from the driver. The flags now join an OR input with time to spare
-       (doc/spec.rst, The status flags), which leaves 26.7 ps.
+       (doc/spec.rst, The status flags), which leaves at least 49.6 ps.
      - ECO sign-off, slack at SS in func, capture and BIST; flat timing at
        800 ps on the ECO
    * - P3
@@ -498,7 +498,7 @@ covers it. Bench runs are named by their plusargs (tb/xpc_top_tb.sv).
        plan's net count counted the D pins' nets twice and left out the
        spare flops' QN nets; a fully used group leaves its tie cell alone.
      - minor
-     - The plan gives 29 pins and the mapping's count (63 nets for 35
+     - The plan gives 29 pins and the mapping's count (57 nets for 29
        spares), and says what a fully used group leaves. The tie nets pass
        sign-off's electrical check at both levels.
      - base sign-off, electrical; ECO sign-off, frozen (nets_rerouted at

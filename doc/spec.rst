@@ -798,7 +798,7 @@ directly as the gates that the change needs, a clear of three 32-bit counts
 takes about 100 two-input gates. The top therefore gets 40 groups (40 flops,
 520 gates), which hold a change with four times that ECO's registers and
 about five times its direct gate count. The change of this release takes 4
-flops and 31 gates. The tile has had no change, so its 16 groups (16 flops,
+flops and 25 gates. The tile has had no change, so its 16 groups (16 flops,
 208 gates) are sized at about 1% of its cells. At the top, about half of the groups
 stand in the port strips and spines by the weights, so about 20 flops and
 260 gates stand near the host and counter logic, about twice release 1.1's
@@ -925,9 +925,14 @@ whose A2 and A3 are a select that the term implies, so that the AND with it
 passes the term unchanged.
 
 Synthesis maps the delta with every cell barred but the group's kinds
-(tools/eco_delta.tcl), with its read inputs timed late
-(eco/metal/status_flags_delta.sdc). It gives 31 gates (4 AOI21, 10 INV, 11
-NAND2, 6 NOR2) and 4 flops, the two flags and the two copies. The ECO maps
+(tools/eco_delta.tcl), at the grade's 800-ps period with its read inputs
+arriving at 600 ps and the other inputs at 100 ps
+(eco/metal/status_flags_delta.sdc). The rule that builds the delta checks
+that its constraints give the grade's period and every delay in ps, the
+library's unit. The delta meets the period by the synthesis estimate, with
+two gates from the read inputs to the OR inputs. It gives 25 gates (2 AOI21,
+5 INV, 8 NAND2, 7 NOR2, 3 OAI21) and 4 flops, the two flags and the two
+copies. The ECO maps
 each cell onto the nearest free spare of its kind, measured from the centre
 of the pins that it connects, and fails if that spare lies more than 60 um
 away. It connects them, disconnects their inputs from the tie nets, and
@@ -937,7 +942,7 @@ two OR-input nets that it takes over, the QN nets of the spare flops, which
 gain loads, and the tie net of every group that it uses. A base net that
 only gains pins keeps its wires and gets new branches. The mapping
 (eco/metal/map_spares.py) writes the edits, the list of changed nets and the
-ECO's [frozen] table before the route, 63 nets for 35 spares in groups 0, 1,
+ECO's [frozen] table before the route, 57 nets for 29 spares in groups 0, 1,
 2, 15, 16 and 17.
 
 The changed nets are routed on M1 to M6 in a session that holds every other
@@ -948,9 +953,9 @@ M9 are held, so the ECO's configuration holds V6, M7, V7, M8, V8 and M9. The
 mapping fails if a changed net of the base lies on a held layer.
 
 The new paths are register to register inside the core clock, within about
-50 um. On the ECO's routed database the flow reads at least 26.7 ps of setup
-slack at SS on every path through a used spare (the OR into bit 10) and at
-least 28.8 ps of hold, so no spare buffer is needed for hold. No timing
+50 um. On the ECO's routed database the flow reads at least 49.6 ps of setup
+slack at SS on every path through a used spare (the OR into bit 11) and at
+least 31.0 ps of hold, so no spare buffer is needed for hold. No timing
 exception is added.
 
 From the grade's sign-off
