@@ -115,3 +115,90 @@ equiv (6 of 6) and frozen (12 of 12), so the hand mapping equals the patched
 RTL and the base layers, placement, pins, outline, clock tree and held
 layers are unchanged. The full sign-off of the ECO is in the release run's
 record.
+
+Delta constrained in ps
+-----------------------
+
+eco/metal/status_flags_delta.sdc gave the period and delays in ns (0.8,
+0.10, 0.60 and 0.05), while the synthesis reads them in the library's unit,
+ps. The delta above was therefore mapped against a clock of 0.8 ps, which
+every path missed by about 176 ps by the synthesis estimate, and the 0.5 ps
+between the read inputs and the others steered nothing. With 800, 100, 600
+and 50 the synthesis meets the period with 60 ps to spare, and its latest
+path runs from ``read_next[0]`` to ``read_load[0]``, two gates. The rule
+that builds the delta now checks its constraints against the grade's core
+period and fails on a delay under 1 ps; it fails on the old file
+(tests/cases/status_flags_delta_ns.sdc).
+
+The netlist changed, so the ECO was mapped, routed and signed off again on
+the same base (top DEF 0c98cdcfdb26) against the same [frozen] table and
+goals. The cell reports of the two deltas:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - constrained in ns
+     - constrained in ps
+   * - AOI21x1
+     - 4
+     - 2
+   * - INVx2
+     - 10
+     - 5
+   * - NAND2x1
+     - 11
+     - 8
+   * - NOR2x1
+     - 6
+     - 7
+   * - OAI21x1
+     - 0
+     - 3
+   * - DFFHQNx1 (spare flops)
+     - 4
+     - 4
+   * - cells, area
+     - 35, 3.70 um2
+     - 29, 3.35 um2
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - delta in ns
+     - delta in ps
+   * - spares used
+     - 35 (31 gates, 4 flops)
+     - 29 (25 gates, 4 flops)
+   * - spare groups used
+     - 0, 1, 2, 15, 16, 17
+     - 0, 1, 2, 15, 16, 17
+   * - changed nets (plan)
+     - 63
+     - 57
+   * - farthest pin of a used spare
+     - under 50 um
+     - 36.5 um (``spare_2_oai21x1_0``)
+   * - router violations
+     - 0
+     - 0
+   * - worst setup through a used spare, flow, SS
+     - +26.7 ps (into ``read_data[10]``)
+     - +49.6 ps (into ``read_data[11]``)
+   * - worst hold through a used spare, flow
+     - +28.8 ps
+     - +31.0 ps
+   * - worst setup and hold of the top, flow
+     - +3.8 ps, +4.3 ps
+     - +3.8 ps, +4.3 ps
+   * - final DEF
+     - 190b864e90bd
+     - 99752d8838a8
+
+The figures through the used spares come from a timing session on the
+ECO's final database with the flow's slow extraction, every mode and
+corner loaded, reporting the worst path through each used spare's output.
+A preview of sign-off (``--only frozen,equiv,rtl,rebuilt,structure``) gave
+PASS on all five, with frozen 12 of 12 and equiv 6 of 6. The full sign-off
+of this ECO is in runs/release_1_3.rst.
