@@ -1,6 +1,109 @@
 Release 1.3 run
 ===============
 
+Run of cb50a47
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
+cb50a47 in the project's work area, with an empty build folder on a newly
+installed machine, and the checkout did not move during the run. The commit
+holds the ECO's delta synthesized in ps, which changed the ECO's netlist
+(runs/xpc_metal_eco.rst, Delta constrained in ps), and the shift
+constraints' corrected comments. It rebuilt every release from synthesis to
+GDS, judged the five released configurations by their final DEF digests,
+and ran the sign-off command in full on the base's two configurations and on
+the ECO, with the shift workload's power and drop of each level, the own
+checks, the netlist runs with the layout's delays, the drop maps and the
+hand-off views. It started at 17:45 and ended at 20:19 (2 h 34 min). One step
+failed, the ECO's flat timing.
+
+Verdicts and steps of the run (excerpts in
+runs/excerpts/\*_release_1_3_second.txt)::
+
+    SIGNOFF PASS xpc_tile_spare: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PARTIAL xpc_tile_spare-shift (not signed off): 2 passed (power and ir, as asked)
+    SIGNOFF PASS xpc_top_spare: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS xpc_top_metal: 32 passed; not applicable: antenna, record
+    make -k checks-spare check-floorplan-spare: every check passed
+    make -k checks-metal: check-flat-timing-shift-fast: FAIL, shift fast, setup 447.2 ps (TNS 0.0),
+        hold -0.9 ps (TNS -0.9) ... hold fails; every other check passed
+    SIGNOFF PARTIAL xpc_top_spare-shift, xpc_top_metal-shift: 2 passed each (power and ir, as asked)
+    check-release-digests: PASS
+    make -k sdf-checks-spare, sdf-checks-metal: every check passed
+    make ir-maps-spare ir-maps-metal: every map drawn
+    make handoff handoff-compare: passed
+    signoff: 1 step(s) failed
+
+The lock check ran and passed on all three configurations. The rebuilt
+databases have the digests of the earlier release runs: release 1.0's tile
+c8162c1c4e20 and top f9e4381c6568, release 1.1's ECO 512bda39cf7e, release
+1.2's tile 2f579889f283 and top e138e7a4621c, and the base's tile
+20ac20442da7 and top 0c98cdcfdb26, as in the run of 715a30c. The ECO's
+final DEF is 99752d8838a8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base tile
+     - base top
+     - ECO
+   * - setup slack, worst mode at SS, 800 ps
+     - +46.4 ps
+     - +14.7 ps
+     - +14.3 ps
+   * - hold slack, worst mode and corner
+     - +10.5 ps (FF)
+     - +3.3 ps (FF)
+     - +3.3 ps (FF)
+   * - clock pin slew at TT
+     - 37.6 ps
+     - 53.4 ps
+     - 53.4 ps
+   * - power, functional workload
+     - 4.93 mW
+     - 97.39 mW (estimate)
+     - 95.88 mW (estimate)
+   * - static drop, functional
+     - 0.175% VDD, 0.196% VSS
+     - 0.853% VDD, 0.939% VSS (estimate)
+     - 0.851% VDD, 0.923% VSS (estimate)
+   * - shift workload, power and drop
+     - 6.27 mW, 0.114% VDD, 0.149% VSS
+     - 76.62 mW, 0.964% VDD, 1.049% VSS (estimate)
+     - 76.62 mW, 0.964% VDD, 1.049% VSS (estimate)
+   * - mutants caught
+     - 29 of 30, 19 of 20
+     - 28 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - frozen figures (goals)
+     - -
+     - -
+     - 0 cells added, removed, moved or resized (0 each); 57 nets routed
+       again (at most 63)
+   * - planted faults of the flags
+     - -
+     - -
+     - 3 of 3 caught
+   * - flat timing, 8 sessions
+     - -
+     - setup +21.7 ps, hold 0.0 ps (shift, FF)
+     - setup +23.0 ps, hold -0.9 ps (shift, FF)
+   * - spares used and left
+     - none used, 208 gates and 16 flops
+     - none used, 520 gates and 40 flops
+     - 25 gates and 4 flops used, 531 cells left
+
+The flat timing of the ECO fails on the path of the run of 715a30c, from
+``instr_step[0]`` to the D pin of ``u_ports.bundle_cycle_start``, by the
+same 0.9 ps. In shift ``scan_en`` selects SI at that flop, so the path
+carries no shift data, and a miss there cannot corrupt a shift. The
+specification keeps D pins timed in shift (doc/spec.rst, Scan), so the miss
+stays in signoff/pending.
+
+Run of 715a30c
+--------------
+
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
 715a30c with an empty build folder, and the checkout did not move during the
 run. It rebuilt release 1.0 (tile and top), the ECO of release 1.1, the

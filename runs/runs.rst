@@ -504,3 +504,25 @@ um\ :sup:`2`. A dash means that the run did not measure the figure.
      - 0
      - pass
      - 5,205.7 (top's own cells)
+   * - release 1.3 ECO, delta synthesized in ps (runs/xpc_metal_eco.rst)
+     - 788fbef
+     - ECO top
+     - flow final; 29 spares, 57 nets
+     - +3.8 (+49.6 on the new paths)
+     - 0
+     - +4.3 (+31.0 on the new paths)
+     - 0 router violations
+     - -
+     - no cell added
+   * - release 1.3, make signoff from a clean clone (runs/release_1_3.rst)
+     - cb50a47
+     - base tile, base top, ECO; releases 1.0 to 1.2 by digest
+     - sign-off; SIGNOFF PASS on all three, every own check passed but the
+       ECO's flat timing
+     - base top +14.7, base tile +46.4, ECO +14.3
+     - 0
+     - +3.3 (FF) at both tops, base tile +10.5 (FF); ECO flat -0.9 (shift,
+       FF)
+     - 0
+     - pass
+     - 5,205.7 (top's own cells)

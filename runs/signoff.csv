@@ -120,11 +120,11 @@ xpc_top_metal,exceptions,19
 xpc_top_metal,hold_slack_ns,0.003287
 xpc_top_metal,max_delays_ns,6.13668
 xpc_top_metal,period_ns,0.8
-xpc_top_metal,power_mw,95.8841
-xpc_top_metal,setup_slack_ns,0.014286
+xpc_top_metal,power_mw,95.8829
+xpc_top_metal,setup_slack_ns,0.014274
 xpc_top_metal,synth_cells,19247
 xpc_top_metal,timed_endpoints,77733
-xpc_top_metal,wire_length_um,613588
+xpc_top_metal,wire_length_um,613442
 xpc_top_spare,bench_cycles,4128
 xpc_top_spare,bench_evals_per_cycle,64
 xpc_top_spare,bench_events_per_cycle,2

@@ -23,8 +23,8 @@ synthesis with 16 spare groups in the tile and 40 at the top, each a tie
 cell, thirteen gates and a scan flop, fixed in place, held from repair and
 stitched into the chains (flow/spares.tcl, flow/settings/spare,
 runs/xpc_spare_base.rst). The metal-only ECO on its routed top adds
-STATUS[10] and STATUS[11] (doc/interface.rst, Sticky flags), mapped onto 35
-spares and routed on 63 nets with every other net held, so that no cell is
+STATUS[10] and STATUS[11] (doc/interface.rst, Sticky flags), mapped onto 29
+spares and routed on 57 nets with every other net held, so that no cell is
 added, removed, moved or resized and M7 to M9 stay as they are
 (eco/metal/, runs/xpc_metal_eco.rst, runs/xpc_top_metal.png). The plan was
 reviewed before the layout work (cases P1 to P10 in doc/design_review.rst).
@@ -32,33 +32,32 @@ The correlation of the grade's extraction with sign-off's is
 runs/xpc_fast_parasitics.rst.
 
 Release 1.3 is not signed off. `make signoff SIGNOFF_FLAGS=--record` from a
-clean clone of 715a30c (runs/release_1_3.rst) rebuilt every release with
-the released digests unchanged, gave SIGNOFF PASS on the base's tile and
-top with every own check and netlist run of the base passing, and failed
-three steps: the ECO's sign-off started without the patched RTL's synthesis
-(fixed in 864e4d2; judged apart on the same databases in a clone of 864e4d2,
-SIGNOFF PASS), the ECO's flat timing (-0.9 ps hold in shift at FF on one
-path), and the ECO's drop maps, which waited for its run and were drawn from
-it afterwards. `signoff run --release` has not run. Both stand in
-signoff/pending.
+clean clone of cb50a47 (runs/release_1_3.rst, run of cb50a47) rebuilt every
+release with the released digests unchanged and gave SIGNOFF PASS on the
+base's tile and top and on the ECO. Every own check and netlist run passed
+but one, the ECO's flat timing, which misses hold by 0.9 ps in shift at FF
+at a D pin that `scan_en` deselects in shift, so the path carries no shift
+data (signoff/pending). D pins stay timed in shift (doc/spec.rst, Scan).
+`signoff run --release` has not run on the three configurations. The
+figures below are from that run; the commits after cb50a47 change records
+and documents only.
 
 | configuration | verdict | run |
 |---|---|---|
-| xpc_tile, xpc_top, xpc_top_eco, xpc_tile_fast, xpc_top_fast | final DEF digests unchanged (check-release-digests: PASS) | make signoff from 715a30c |
-| xpc_tile_spare (base tile) | SIGNOFF PASS | make signoff from 715a30c |
-| xpc_top_spare (base top) | SIGNOFF PASS | make signoff from 715a30c |
-| xpc_top_metal (ECO) | SIGNOFF PASS (31 checks, the three planted faults caught) | signoff run in a clone of 864e4d2 on the build of 715a30c |
-| own checks of the base | every step passed | make signoff from 715a30c |
-| own checks of the ECO | every step passed but check-flat-timing-shift-fast (hold -0.9 ps) | make signoff from 715a30c |
+| xpc_tile, xpc_top, xpc_top_eco, xpc_tile_fast, xpc_top_fast | final DEF digests unchanged (check-release-digests: PASS) | make signoff from cb50a47 |
+| xpc_tile_spare (base tile) | SIGNOFF PASS (27 checks) | make signoff from cb50a47 |
+| xpc_top_spare (base top) | SIGNOFF PASS (29 checks) | make signoff from cb50a47 |
+| xpc_top_metal (ECO) | SIGNOFF PASS (32 checks, the three planted faults caught) | make signoff from cb50a47 |
+| own checks of the base | every step passed | make signoff from cb50a47 |
+| own checks of the ECO | every step passed but check-flat-timing-shift-fast (hold -0.9 ps) | make signoff from cb50a47 |
 
-Targets of release 1.3. Figures are from the make signoff run of 715a30c
-unless the row names another run.
+Targets of release 1.3, from the make signoff run of cb50a47.
 
 | target | specification | base | ECO | run |
 |---|---|---|---|---|
 | setup, every mode, SS with 5% OCV, 800 ps | >= 0 | tile +46.4 ps; top +14.7 ps | +14.3 ps | sign-off |
 | hold, every mode, SS and FF | >= 0 | tile +10.5 ps (FF); top +3.3 ps (FF) | +3.3 ps (FF) | sign-off |
-| flat timing across the hierarchy, 8 sessions | >= 0 | setup +21.7 ps, hold 0.0 ps (shift, FF) | setup +20.9 ps, hold -0.9 ps (shift, FF), miss | make checks-spare, checks-metal |
+| flat timing across the hierarchy, 8 sessions | >= 0 | setup +21.7 ps, hold 0.0 ps (shift, FF) | setup +23.0 ps, hold -0.9 ps (shift, FF), miss | make checks-spare, checks-metal |
 | static IR drop at 1.25x the heavier workload | 3% (1.2% per level at the simulated load) | tile 0.175% VDD and 0.196% VSS functional, 0.114% and 0.149% shift; top 0.853% and 0.939% functional, 0.964% and 1.049% shift (estimates) | 0.851% VDD and 0.923% VSS functional, 0.964% and 1.049% shift (estimates) | sign-off; signoff/*_spare.shift_power.toml, *_metal.shift_power.toml |
 | power, functional workload | - | tile 4.93 mW; top 97.39 mW (estimate) | 95.88 mW (estimate) | sign-off |
 | clock pin slew at TT | <= 60 ps | 53.4 ps, no leaf driver doubled | 53.4 ps, the base's tree | sign-off |
@@ -69,13 +68,14 @@ unless the row names another run.
 | scan chains | 32, balanced within 5% | 1,144 to 1,146 flops (0.17%), spare flops included | as the base | make checks-spare, checks-metal |
 | scan and BIST with the layout's delays, SS and FF | pass | pass; one violation waived at a synchronizer's first stage (BIST, FF) | pass; the same waiver | make signoff (sdf-checks-spare, sdf-checks-metal) |
 | evaluations and events per cycle | 64 and 2 | 64 and 2 | 64 and 2 | bench |
-| mutants caught | 85% of 30, 70% of 20 | top 28 of 30 and 20 of 20; tile 29 of 30 and 19 of 20 | 29 of 30 (u_log_queue.host_issued now caught) and 20 of 20 | sign-off |
-| spares used and left | - | none used; 208 gates and 16 flops in the tile, 520 gates and 40 flops at the top | 31 gates and 4 flops used, 525 cells left | make checks-spare, checks-metal (check-spares) |
+| mutants caught | 85% of 30, 70% of 20 | top 28 of 30 and 20 of 20; tile 29 of 30 and 19 of 20 | 29 of 30 (u_log_queue.host_issued caught) and 20 of 20 | sign-off |
+| spares used and left | - | none used; 208 gates and 16 flops in the tile, 520 gates and 40 flops at the top | 25 gates and 4 flops used, 531 cells left | make checks-spare, checks-metal (check-spares) |
 
 The ECO's [frozen] table (eco/metal/frozen.toml, written by the plan before
 the route) keeps the base layers, placement, pins, pin order, outline and
 clock tree, and holds V6, M7, V7, M8, V8 and M9. Its goals were set from the
-plan before the run.
+plan before the first route, and the delta synthesized in ps stays within
+them.
 
 | frozen figure | goal | ECO |
 |---|---|---|
@@ -83,14 +83,15 @@ plan before the run.
 | cells removed | 0 | 0 |
 | cells moved | 0 | 0 |
 | cells resized | 0 | 0 |
-| nets routed again | at most 63 | 63 |
+| nets routed again | at most 63 | 57 |
 
 What stays open or weak in release 1.3:
 
-- The one-commit release run and `signoff run --release` (signoff/pending).
-- The ECO's flat timing misses hold by 0.9 ps on one path, whose setup
-  leaves no room; the base closes it at 0.0 ps (signoff/pending,
-  runs/xpc_spare_base.rst).
+- `signoff run --release` on the base's two configurations and on the ECO.
+- The ECO's flat timing misses hold by 0.9 ps in shift at FF on one path
+  into a D pin, which carries no shift data, and whose setup leaves no room;
+  the base closes it at 0.0 ps with a threshold-voltage swap, which a
+  metal-only ECO cannot make (signoff/pending, runs/xpc_spare_base.rst).
 - The base top's hold margin is +3.3 ps at FF in sign-off, on the log's
   address pins.
 - Holding M5 and M6 was not possible: the two read-data nets that the flags
