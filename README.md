@@ -39,8 +39,8 @@ but one, the ECO's flat timing, which misses hold by 0.9 ps in shift at FF
 at a D pin that `scan_en` deselects in shift, so the path carries no shift
 data (signoff/pending). D pins stay timed in shift (doc/spec.rst, Scan).
 `signoff run --release` has not run on the three configurations. The
-figures below are from that run; the commits after cb50a47 change records
-and documents only.
+figures below are from that run. The commits after cb50a47 change records,
+documents and a comment of the CI script.
 
 | configuration | verdict | run |
 |---|---|---|
