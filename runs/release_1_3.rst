@@ -101,6 +101,25 @@ carries no shift data, and a miss there cannot corrupt a shift. The
 specification keeps D pins timed in shift (doc/spec.rst, Scan), so the miss
 stays in signoff/pending.
 
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release -j 4`` then ran on the three
+configurations side by side, from 20:26 to 22:01, in a clean clone of
+872e9e4 in the project's work area on this run's build folder, each with its
+own ``--out``. 872e9e4 differs from cb50a47 only in records, documents and
+a comment of the CI script, and adds this run's figures to runs/signoff.csv,
+which the record check compares. Excerpts are in
+runs/excerpts/\*_release_1_3_bars.txt::
+
+    SIGNOFF PASS xpc_tile_spare: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xpc_top_spare: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS xpc_top_metal: 33 passed; not applicable: antenna
+
+The record check passed on each (20 of 20 figures at the tops). The release
+bars judge the sign-off command's checks alone, so the ECO's own flat timing
+miss stays open beside them.
+
 Run of 715a30c
 --------------
 

@@ -526,3 +526,14 @@ um\ :sup:`2`. A dash means that the run did not measure the figure.
      - 0
      - pass
      - 5,205.7 (top's own cells)
+   * - release 1.3, release bars on the run's build (runs/release_1_3.rst)
+     - 872e9e4
+     - base tile, base top, ECO
+     - sign-off with --release; SIGNOFF PASS on all three, record check
+       passed
+     - base top +14.7, base tile +46.4, ECO +14.3
+     - 0
+     - +3.3 (FF) at both tops, base tile +10.5 (FF)
+     - 0
+     - pass
+     - 5,205.7 (top's own cells)

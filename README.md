@@ -38,16 +38,17 @@ base's tile and top and on the ECO. Every own check and netlist run passed
 but one, the ECO's flat timing, which misses hold by 0.9 ps in shift at FF
 at a D pin that `scan_en` deselects in shift, so the path carries no shift
 data (signoff/pending). D pins stay timed in shift (doc/spec.rst, Scan).
-`signoff run --release` has not run on the three configurations. The
-figures below are from that run. The commits after cb50a47 change records,
-documents and a comment of the CI script.
+`signoff run --release` then passed on all three configurations, in a clean
+clone of 872e9e4 on the run's build. The figures below are from the run of
+cb50a47. The commits after cb50a47 change records, documents and a
+comment of the CI script.
 
 | configuration | verdict | run |
 |---|---|---|
 | xpc_tile, xpc_top, xpc_top_eco, xpc_tile_fast, xpc_top_fast | final DEF digests unchanged (check-release-digests: PASS) | make signoff from cb50a47 |
-| xpc_tile_spare (base tile) | SIGNOFF PASS (27 checks) | make signoff from cb50a47 |
-| xpc_top_spare (base top) | SIGNOFF PASS (29 checks) | make signoff from cb50a47 |
-| xpc_top_metal (ECO) | SIGNOFF PASS (32 checks, the three planted faults caught) | make signoff from cb50a47 |
+| xpc_tile_spare (base tile) | SIGNOFF PASS (27 checks); `signoff run --release`: SIGNOFF PASS, 28 checks with the record | make signoff from cb50a47; release bars in a clone of 872e9e4 |
+| xpc_top_spare (base top) | SIGNOFF PASS (29 checks); `signoff run --release`: SIGNOFF PASS, 30 checks with the record | make signoff from cb50a47; release bars in a clone of 872e9e4 |
+| xpc_top_metal (ECO) | SIGNOFF PASS (32 checks, the three planted faults caught); `signoff run --release`: SIGNOFF PASS, 33 checks with the record | make signoff from cb50a47; release bars in a clone of 872e9e4 |
 | own checks of the base | every step passed | make signoff from cb50a47 |
 | own checks of the ECO | every step passed but check-flat-timing-shift-fast (hold -0.9 ps) | make signoff from cb50a47 |
 
@@ -87,7 +88,6 @@ them.
 
 What stays open or weak in release 1.3:
 
-- `signoff run --release` on the base's two configurations and on the ECO.
 - The ECO's flat timing misses hold by 0.9 ps in shift at FF on one path
   into a D pin, which carries no shift data, and whose setup leaves no room;
   the base closes it at 0.0 ps with a threshold-voltage swap, which a
@@ -99,7 +99,8 @@ What stays open or weak in release 1.3:
   by 7.7 ps (runs/xpc_metal_eco.rst).
 - The timing views' clock-to-output arcs leave out the 5% derate, and the
   view writer takes none (doc/integration.rst).
-- The ECO's bench runs take 45 s against the 40 s aim.
+- The ECO's bench runs took 45 s against the 40 s aim when they were last
+  timed, before the run of cb50a47, which did not time them.
 - The duplicates tool lists the base's and the ECO's make rules beside the
   grade's by shape, and the ECO's port list beside RTL port lists.
 
