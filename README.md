@@ -99,6 +99,9 @@ What stays open or weak in release 1.3:
   by 7.7 ps (runs/xpc_metal_eco.rst).
 - The timing views' clock-to-output arcs leave out the 5% derate, and the
   view writer takes none (doc/integration.rst).
+- The delta's unit check compares the period with the grade's and holds
+  each delay between 1 ps and the period, so a single delay of 1 ns or more
+  written in ns, in a file otherwise in ps, would pass it.
 - The ECO's bench runs took 45 s against the 40 s aim when they were last
   timed, before the run of cb50a47, which did not time them.
 - The duplicates tool lists the base's and the ECO's make rules beside the
