@@ -7,6 +7,12 @@ synth = "build/xpc_top/synth/xpc_top.v"
 def = "build/xpc_top/final/xpc_top.def"
 gds = "build/xpc_top/final/xpc_top.gds"
 
+# cycle rebuild of slots and log records around steps of the emulated cycle
+[[extra_bench]]
+top = "xpc_cycle_rebuild_tb"
+files = ["tb/xpc_cycle_rebuild_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xpc_top.func.sdc"]

@@ -7,6 +7,12 @@ synth = "build/eco/xpc_top/synth/xpc_top.v"
 def = "build/eco/xpc_top/final/xpc_top.def"
 gds = "build/eco/xpc_top/final/xpc_top.gds"
 
+# cycle rebuild of slots and log records around steps of the emulated cycle
+[[extra_bench]]
+top = "xpc_cycle_rebuild_tb"
+files = ["tb/xpc_cycle_rebuild_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # Release 1.1 is an ECO on the routed top of release 1.0, which make
 # rebuilds from the release's own sources. Its [frozen] table comes from the
 # ECO's plan (eco/frozen.toml), and the goals below were set from the plan's

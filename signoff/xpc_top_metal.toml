@@ -7,6 +7,12 @@ synth = "build/metal/xpc_top/synth/xpc_top.v"
 def = "build/metal/xpc_top/final/xpc_top.def"
 gds = "build/metal/xpc_top/final/xpc_top.gds"
 
+# cycle rebuild of slots and log records around steps of the emulated cycle
+[[extra_bench]]
+top = "xpc_cycle_rebuild_tb"
+files = ["tb/xpc_cycle_rebuild_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # Release 1.3's ECO is metal-only: it takes spare cells of the base's routed
 # top and routes the changed nets alone. Its [frozen] table comes from the
 # ECO's plan (eco/metal/frozen.toml), and the goals below were set from the
