@@ -105,7 +105,10 @@ What stays open or weak in release 1.3:
 - The ECO's bench runs took 45 s against the 40 s aim when they were last
   timed, before the run of cb50a47, which did not time them.
 - The duplicates tool lists the base's and the ECO's make rules beside the
-  grade's by shape, and the ECO's port list beside RTL port lists.
+  grade's by shape, and the ECO's port list beside RTL port lists. It also
+  pairs the cycle-rebuild bench's signal declarations, its instance of the
+  top and its register addresses with those of the other benches and with
+  port lists, which each bench of the same top repeats.
 
 ## Release 1.2
 
@@ -243,7 +246,9 @@ Every figure is from the make signoff run above unless the row names another.
 ## Status
 
 Closed: the RTL of both levels, the reference model and the self-checking
-testbench (twelve runs, the shift workload among them), mutants and coverage,
+testbench (twelve runs, the shift workload among them), an extra bench of the
+cycle rebuild with step-0 bundles one to six cycles apart
+(tb/xpc_cycle_rebuild_tb.sv, runs/bench_cycle_rebuild.rst), mutants and coverage,
 synthesis with equivalence proofs, both levels from floorplan to GDS, the
 hand-off views (`make handoff`), and sign-off of both levels in every mode.
 The top's last three items closed this round (runs/xpc_top_closure.rst): a
@@ -259,6 +264,18 @@ CI passes.
 
 Open and known weaknesses:
 
+- The main bench's reference model rebuilds a recorded cycle from the
+  emulated-cycle count of the phase-1 cycle, while doc/interface.rst and the
+  RTL use the count of the phase-0 cycle that takes the event. The two differ
+  only when a valid step-0 bundle is sampled at the take's own edge, which
+  the main bench's stream never does. The model is a locked file of the
+  sign-off configuration and stays as it is. The cycle-rebuild bench checks
+  that case against the manual's rule.
+- The cycle-rebuild bench runs in the coverage and mutant checks only, since
+  the sign-off command runs extra benches nowhere else: not in the bench
+  check, not on the netlists and not at a release. It takes one event at a
+  time on an empty event path, so queued and competing takes with short
+  emulated cycles are not checked.
 - The timing views' clock-to-output arcs leave out the 5% derate, so the chip
   must derate the block as the top derates its tiles
   (runs/xpc_top_timing_model.rst, doc/integration.rst).
