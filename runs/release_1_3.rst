@@ -1,6 +1,42 @@
 Release 1.3 run
 ===============
 
+Run of 93e8652
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once more for the cycle-rebuild
+bench (runs/bench_cycle_rebuild.rst), which the coverage and mutant checks
+of the base top and the ECO now run. The layouts were built from an empty
+build folder in a clean clone of 6dc022d, from 14:07 to 14:39, and the make
+was stopped as its sign-off steps began. The clone was then moved to
+93e8652, which differs from 6dc022d only in the benches, the sign-off
+configurations' extra bench and tests/cases, so no layout stage ran again,
+and the sign-off target ran from 14:52 to 17:05 (2 h 13 min). The
+verdicts and own checks are those of the run of cb50a47, and one step
+failed, the ECO's flat timing, on the same path.
+
+Verdicts and steps (excerpts in runs/excerpts/\*_release_1_3_third.txt)::
+
+    SIGNOFF PASS xpc_tile_spare: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS xpc_top_spare: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS xpc_top_metal: 32 passed; not applicable: antenna, record
+    make -k checks-metal: check-flat-timing-shift-fast: FAIL, shift fast, setup 447.2 ps (TNS 0.0),
+        hold -0.9 ps (TNS -0.9) ... hold fails; every other check passed
+    make -k checks-spare check-floorplan-spare, sdf-checks-spare, sdf-checks-metal: every check passed
+    check-release-digests: PASS
+    make ir-maps-spare ir-maps-metal, make handoff handoff-compare: passed
+    signoff: 1 step(s) failed
+
+The databases have the digests of the run of cb50a47: the base's tile
+20ac20442da7 and top 0c98cdcfdb26, the ECO 99752d8838a8, and the five
+released digests. The record check wrote the same figures to
+runs/signoff.csv. The ECO's setup slack is +14.3 ps and its hold slack
++3.3 ps at FF, with 57 nets routed again and no cell added, removed, moved
+or resized. The base top's mutant check caught 28 of 30 and 20 of 20, and
+the ECO's 29 of 30 and 20 of 20, as before. The sign-off command noted that
+the ECO's bench runs took 47 s in all, against its 40 s aim. The release
+bars were not run again, since the extra bench does not count at a release.
+
 Run of cb50a47
 --------------
 

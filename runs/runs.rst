@@ -537,3 +537,13 @@ um\ :sup:`2`. A dash means that the run did not measure the figure.
      - 0
      - pass
      - 5,205.7 (top's own cells)
+   * - release 1.3, make signoff with the cycle-rebuild bench (runs/release_1_3.rst)
+     - 93e8652
+     - base tile, base top, ECO
+     - GDS; SIGNOFF PASS on all three; ECO flat hold -0.9 ps (shift, FF)
+     - base top +14.7, base tile +46.4, ECO +14.3
+     - 0
+     - +3.3 (FF) at both tops, base tile +10.5 (FF)
+     - 0
+     - pass
+     - 5,205.7 (top's own cells)

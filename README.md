@@ -40,8 +40,14 @@ at a D pin that `scan_en` deselects in shift, so the path carries no shift
 data (signoff/pending). D pins stay timed in shift (doc/spec.rst, Scan).
 `signoff run --release` then passed on all three configurations, in a clean
 clone of 872e9e4 on the run's build. The figures below are from the run of
-cb50a47. The commits after cb50a47 change records, documents and a
-comment of the CI script.
+cb50a47. A second make signoff, at 93e8652, where the coverage and mutant
+checks of the base top and the ECO also run the cycle-rebuild bench, gave
+the same verdicts, figures and digests and the same one failed step. Its
+layouts were built from an empty folder in a clean clone of 6dc022d, whose
+design and flow inputs are those of 93e8652, and the clone was moved to
+93e8652 before the sign-off steps (runs/release_1_3.rst, run of 93e8652).
+The release bars were not run again, because the extra bench does not count
+at a release. The commits after 93e8652 change records and documents.
 
 | configuration | verdict | run |
 |---|---|---|
@@ -102,8 +108,8 @@ What stays open or weak in release 1.3:
 - The delta's unit check compares the period with the grade's and holds
   each delay between 1 ps and the period, so a single delay of 1 ns or more
   written in ns, in a file otherwise in ps, would pass it.
-- The ECO's bench runs took 45 s against the 40 s aim when they were last
-  timed, before the run of cb50a47, which did not time them.
+- The ECO's bench runs took 47 s in all against the 40 s aim, in the run
+  of 93e8652.
 - The duplicates tool lists the base's and the ECO's make rules beside the
   grade's by shape, and the ECO's port list beside RTL port lists. It also
   pairs the cycle-rebuild bench's signal declarations, its instance of the
