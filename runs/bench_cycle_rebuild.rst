@@ -23,7 +23,7 @@ Cause and fix
 A check inside the main bench's review run, with the reference model
 rebuilding from *C* of the take's cycle, caught the fault on every seed.
 It could not stay, because the main bench and its model are locked files
-of the sign-off configuration: the lock check of that CI run (6dc022d)
+of the sign-off configuration: the lock check of its CI run
 reported ``2 of 11 locked files are missing or changed: tb/xpc_model.sv,
 tb/xpc_top_tests.svh``. That work was dropped.
 

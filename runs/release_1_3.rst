@@ -7,11 +7,12 @@ Run of 93e8652
 ``make signoff SIGNOFF_FLAGS=--record`` ran once more for the cycle-rebuild
 bench (runs/bench_cycle_rebuild.rst), which the coverage and mutant checks
 of the base top and the ECO now run. The layouts were built from an empty
-build folder in a clean clone of 6dc022d, from 14:07 to 14:39, and the make
-was stopped as its sign-off steps began. The clone was then moved to
-93e8652, which differs from 6dc022d only in the benches, the sign-off
-configurations' extra bench and tests/cases, so no layout stage ran again,
-and the sign-off target ran from 14:52 to 17:05 (2 h 13 min). The
+build folder in a clean clone of a commit that was not kept, from 14:07 to
+14:39, and the make was stopped as its sign-off steps began. That commit
+differed from 93e8652 only in the benches, the sign-off configurations'
+extra bench and tests/cases. The clone was then moved to 93e8652, no layout
+stage ran again, and the sign-off target ran from 14:52 to 17:05 (2 h 13
+min). The
 verdicts and own checks are those of the run of cb50a47, and one step
 failed, the ECO's flat timing, on the same path.
 

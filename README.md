@@ -43,9 +43,9 @@ clone of 872e9e4 on the run's build. The figures below are from the run of
 cb50a47. A second make signoff, at 93e8652, where the coverage and mutant
 checks of the base top and the ECO also run the cycle-rebuild bench, gave
 the same verdicts, figures and digests and the same one failed step. Its
-layouts were built from an empty folder in a clean clone of 6dc022d, whose
-design and flow inputs are those of 93e8652, and the clone was moved to
-93e8652 before the sign-off steps (runs/release_1_3.rst, run of 93e8652).
+layouts were built from an empty folder in a clean clone of a commit that was
+not kept, whose design and flow inputs are those of 93e8652, and the clone
+was moved to 93e8652 before the sign-off steps (runs/release_1_3.rst, run of 93e8652).
 The release bars were not run again, because the extra bench does not count
 at a release. The commits after 93e8652 change records and documents.
 
