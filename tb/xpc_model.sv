@@ -140,6 +140,7 @@ package xpc_model_pkg;
     xpc_event_t holding_event [TILES];
     bit frame_valid [BANKS];
     xpc_event_t frame_event [BANKS];
+    bit [31:0] frame_emulated [BANKS];
     bit took_second [BANKS];
     bit phase;
     bit [38:0] slot [SLOTS];
@@ -207,6 +208,7 @@ package xpc_model_pkg;
       for (int b = 0; b < BANKS; b++) begin
         frame_valid[b] = 0;
         frame_event[b] = '0;
+        frame_emulated[b] = '0;
         took_second[b] = 1;
       end
       phase = 0;
@@ -410,9 +412,8 @@ package xpc_model_pkg;
       end
     endfunction
 
-    function bit [31:0] rebuild_cycle(bit [1:0] cycle_bits);
-      bit [31:0] emulated;
-      emulated = count[CNT_EMULATED];
+    // from the emulated count of the phase-0 cycle that took the event
+    function bit [31:0] rebuild_cycle(bit [31:0] emulated, bit [1:0] cycle_bits);
       return emulated - ((emulated - {30'd0, cycle_bits}) & 32'd3);
     endfunction
 
@@ -445,13 +446,14 @@ package xpc_model_pkg;
           if (pick >= 0) begin
             frame_valid[b] = 1;
             frame_event[b] = holding_event[pick];
+            frame_emulated[b] = count[CNT_EMULATED];
             holding_valid[pick] = 0;
             took_second[b] = (pick == first + 1);
             count[CNT_TAKEN]++;
           end
         end else if (frame_valid[b]) begin
           event_taken = frame_event[b];
-          cycle = rebuild_cycle(event_taken.cycle_bits);
+          cycle = rebuild_cycle(frame_emulated[b], event_taken.cycle_bits);
           index = ENTRIES * event_taken.lane + event_taken.step;
           if (event_taken.onset && !slot[index][38]) begin
             slot_before[index] = slot[index];
@@ -726,7 +728,7 @@ package xpc_model_pkg;
       end
       for (int b = 0; b < BANKS; b++) begin
         if (frame_valid[b] != other.frame_valid[b] || took_second[b] != other.took_second[b]) return 0;
-        if (frame_valid[b] && frame_event[b] != other.frame_event[b]) return 0;
+        if (frame_valid[b] && (frame_event[b] != other.frame_event[b] || frame_emulated[b] != other.frame_emulated[b])) return 0;
       end
       if (log_queue_count != other.log_queue_count) return 0;
       for (int i = 0; i < log_queue_count; i++) begin
