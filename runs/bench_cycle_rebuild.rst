@@ -158,3 +158,5 @@ What was not checked
   The main bench's stream never reaches it, and the model is a locked file,
   so it stays as it is. The extra bench's take-edge case checks the
   manual's rule.
+  The model was later changed to the manual's rule
+  (runs/reference_model_rebuild.rst).

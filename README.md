@@ -47,7 +47,9 @@ layouts were built from an empty folder in a clean clone of a commit that was
 not kept, whose design and flow inputs are those of 93e8652, and the clone
 was moved to 93e8652 before the sign-off steps (runs/release_1_3.rst, run of 93e8652).
 The release bars were not run again, because the extra bench does not count
-at a release. The commits after 93e8652 change records and documents.
+at a release. The commits after 93e8652 change records and documents, and
+ceed486 changes the bench's reference model (see Status). Both make signoff
+runs of release 1.3 ran with the earlier model.
 
 | configuration | verdict | run |
 |---|---|---|
@@ -268,15 +270,16 @@ floorplan targets. The drop maps of both workloads are in runs/ir/, and the
 netlist simulations with the layout's delays in runs/netlist_simulations.rst.
 CI passes.
 
+The reference model rebuilds a recorded cycle from the emulated count of the
+phase-0 cycle that takes the event, as doc/interface.rst gives it, since
+ceed486. With it, the lock, design, bench, coverage and mutant checks of
+xpc_top, xpc_top_eco, xpc_top_fast, xpc_top_spare and xpc_top_metal passed
+in a clean clone of ceed486, with the same coverage and mutant figures as
+before (runs/reference_model_rebuild.rst). The gatesim and layout checks,
+the release bars and the tile configurations' checks have not run with it.
+
 Open and known weaknesses:
 
-- The main bench's reference model rebuilds a recorded cycle from the
-  emulated-cycle count of the phase-1 cycle, while doc/interface.rst and the
-  RTL use the count of the phase-0 cycle that takes the event. The two differ
-  only when a valid step-0 bundle is sampled at the take's own edge, which
-  the main bench's stream never does. The model is a locked file of the
-  sign-off configuration and stays as it is. The cycle-rebuild bench checks
-  that case against the manual's rule.
 - The cycle-rebuild bench runs in the coverage and mutant checks only, since
   the sign-off command runs extra benches nowhere else: not in the bench
   check, not on the netlists and not at a release. It takes one event at a
